@@ -66,3 +66,17 @@ output_ns = [0.0, 6.0]
 [[goal]]
 figure = "bench_symbol_cycles"   # FIGURE symbol_cycles from the workload run
 max = 4.0
+
+# OUTLINE
+# Fixed at the RTL freeze: the synthesized cells and the macros at 52%
+# utilization give a core of 4392.96 x 956.34 um and a die of
+# 4413.12 x 979.02 um (4,320,533 um2), 4.5:1.
+[[goal]]
+figure = "die_area_um2"
+max = 4321000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 4.45
+max = 4.55
