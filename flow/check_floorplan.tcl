@@ -30,12 +30,16 @@ set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 
 # OUTLINE AND UTILIZATION
-# A 4.5:1 die, and cells and macros at 52% of the core before scan and repair.
-# The placed design may not pass 60%.
-set aspect [expr {$die_width / $die_height}]
-if {abs($aspect - 4.5) > 0.02} {
-    fail [format "die aspect %.3f is not 4.5" $aspect]
+# The die and core are those fixed at the RTL freeze, to the database unit,
+# and cells and macros fill at least 52% of the core and at most 60%.
+set outline [list $die_width $die_height $core_left $core_bottom $core_right $core_top]
+set frozen {4413.12 979.02 10.08 11.34 4403.04 967.68}
+foreach value $outline wanted $frozen name {"die width" "die height" "core left" "core bottom" "core right" "core top"} {
+    if {abs($value - $wanted) > 0.0005} {
+        fail [format "%s is %.3f um, not the frozen %.2f um" $name $value $wanted]
+    }
 }
+set aspect [expr {$die_width / $die_height}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

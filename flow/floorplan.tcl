@@ -22,21 +22,15 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is a 4.5:1 rectangle whose core holds cells and macros at 52%.
-# Solve (aspect * h - 2 * margin_x) * (h - 2 * margin_y) = core area for the
-# die height h, then snap the core to whole rows and sites.
-set utilization 0.52
-set aspect 4.5
+# The outline is the top level's contract and was fixed at the RTL freeze,
+# where cells and macros filled 52% of this core (runs record RTL freeze).
+# It stays the same whatever a later synthesis gives.
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {-2.0 * ($aspect * $margin_y + $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
+set core_width [expr {9152 * $site_width}]
+set core_height [expr {253 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
