@@ -10,6 +10,13 @@ set_load 0.02 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# CLOCK TRANSITION
+# Register clock pins may see at most 150 ps at the typical corner, and the
+# slow corner's clock slews are about 1.25 times the typical ones, so the
+# whole clock network is held to 200 ps at every corner. The cells are
+# characterized to 2.5 ns and the SRAM clock pins to 0.595 ns.
+set_max_transition -clock_path 0.200 [all_clocks]
+
 # SAMPLE STREAM
 set outside [at_mean_arrival core_clk]
 set sample_inputs [get_ports {s_axis_tdata[*] s_axis_tuser s_axis_tvalid}]

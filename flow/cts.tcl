@@ -87,7 +87,8 @@ estimate_parasitics -placement
 
 # TAPS OF THE REGISTER TREE
 # Every buffer of the core clock tree above the clock gates, with its output
-# net, the slow corner arrival there and its fanout.
+# net, the slow corner arrival there and its fanout. The macro branches
+# themselves are left out.
 proc collect_taps {} {
     set taps {}
     set queue [list [[$::block findBTerm core_clk] getNet]]
@@ -99,10 +100,10 @@ proc collect_taps {} {
             if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
                 continue
             }
-            set next [[$inst findITerm X] getNet]
-            if {[$next getName] in $::macro_nets} {
+            if {[regexp {_clock_(buffer|stage\d+)$} [$inst getName]]} {
                 continue
             }
+            set next [[$inst findITerm X] getNet]
             set loads 0
             foreach load [$next getITerms] {
                 incr loads [$load isInputSignal]
@@ -115,119 +116,315 @@ proc collect_taps {} {
     return $taps
 }
 
-# Picks the tree net for one macro, whose buffer and wire take about
-# through + 0.3 ps per micron. Taps lie within 800 um of the pins, feed one
-# macro each and keep at most 8 loads.
-proc pick_tap {taps x y through used} {
-    set best ""
-    foreach tap $taps {
-        lassign $tap net arrival loads tap_x tap_y
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
-        if {$loads >= 8 || $distance > 800.0 || [$net getName] in $used} {
-            continue
-        }
-        set cost [expr {abs($::register_mean - $::lead - $arrival - $through - 0.0003 * $distance)}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $net $arrival $distance $tap_x $tap_y]
-        }
-    }
-    if {$best eq ""} {
-        error "no tap of the core clock tree within 800 um of ($x, $y)"
-    }
-    return $best
-}
-
-# A buffer within 300 um of its tap is a sg13g2_buf_4 beside the macro pins.
-# A farther one is a sg13g2_buf_8 halfway, so that neither wire is longer
-# than 400 um and the clock pins keep their slew.
-proc hang {buffer net distance tap_x tap_y} {
-    lassign [dict get $::pin_places [$buffer getName]] x y
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-        $input disconnect
-    }
-    $input connect $net
-    if {$distance > 300.0} {
-        $buffer swapMaster [$::db findMaster sg13g2_buf_8]
-        $buffer setLocation [expr {($x + $tap_x) / 2}] [expr {($y + $tap_y) / 2}]
-    } else {
-        $buffer swapMaster [$::db findMaster sg13g2_buf_4]
-        $buffer setLocation $x $y
-    }
-    $buffer setPlacementStatus PLACED
-}
-
-# MACRO TAPS
-# Each macro gets its own buffer, fed from the tree net that brings the pins
-# nearest to 0.5 ns ahead of the register mean. The first pick takes
-# 0.14 ns for the new buffer. Up to three rounds measure each macro and move
-# those that lead by less than 0.42 or more than 0.58 ns, where another tap
-# comes nearer.
-set ::clock_tree_built 1
-set lead 0.5
-set register_mean [mean_clock_arrival core_clk slow]
-set macro_nets {}
-set taps [collect_taps]
-puts [format "CTS %d buffers in the core clock tree, register mean %.3f ns" [llength $taps] $register_mean]
-set macro_buffers {}
-set pin_places {}
+# ROUTING GRID OF THE MACRO BRANCHES
+# Branches run through the rows, in 10 um squares that keep 12 um clear of
+# every macro, so that a branch to a pin behind a macro goes round it or
+# through a gap between macros instead of over it.
+set grid_step 10.0
+set core_box [$block getCoreArea]
+set grid_x0 [expr {[$core_box xMin] / double($dbu)}]
+set grid_y0 [expr {[$core_box yMin] / double($dbu)}]
+set grid_columns [expr {int([$core_box dx] / double($dbu) / $grid_step)}]
+set grid_rows [expr {int([$core_box dy] / double($dbu) / $grid_step)}]
+array set blocked {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
+    set box [$inst getBBox]
+    set column0 [expr {int(([$box xMin] / double($dbu) - 12.0 - $grid_x0) / $grid_step)}]
+    set column1 [expr {int(([$box xMax] / double($dbu) + 12.0 - $grid_x0) / $grid_step)}]
+    set row0 [expr {int(([$box yMin] / double($dbu) - 12.0 - $grid_y0) / $grid_step)}]
+    set row1 [expr {int(([$box yMax] / double($dbu) + 12.0 - $grid_y0) / $grid_step)}]
+    for {set column $column0} {$column <= $column1} {incr column} {
+        for {set row $row0} {$row <= $row1} {incr row} {
+            set blocked($column,$row) 1
+        }
+    }
+}
+
+proc grid_cell {x y} {
+    set column [expr {int(($x / double($::dbu) - $::grid_x0) / $::grid_step)}]
+    set row [expr {int(($y / double($::dbu) - $::grid_y0) / $::grid_step)}]
+    list [expr {max(0, min($::grid_columns - 1, $column))}] [expr {max(0, min($::grid_rows - 1, $row))}]
+}
+
+# Steps from one free square to the next, counted outward from a macro's
+# branch end, into the array named by field.
+proc fill_distances {field start} {
+    upvar #0 $field distance
+    array unset distance
+    lassign $start column row
+    set distance($column,$row) 0
+    set front [list $start]
+    while {[llength $front]} {
+        set next_front {}
+        foreach cell $front {
+            lassign $cell column row
+            set steps [expr {$distance($column,$row) + 1}]
+            foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+                set x [expr {$column + $dx}]
+                set y [expr {$row + $dy}]
+                if {$x < 0 || $y < 0 || $x >= $::grid_columns || $y >= $::grid_rows} {
+                    continue
+                }
+                if {[info exists ::blocked($x,$y)] || [info exists distance($x,$y)]} {
+                    continue
+                }
+                set distance($x,$y) $steps
+                lappend next_front [list $x $y]
+            }
+        }
+        set front $next_front
+    }
+}
+
+# The squares from a tap back to the branch end, one per step
+proc branch_path {field start} {
+    upvar #0 $field distance
+    set path [list $start]
+    lassign $start column row
+    while {$distance($column,$row) > 0} {
+        foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+            set x [expr {$column + $dx}]
+            set y [expr {$row + $dy}]
+            if {[info exists distance($x,$y)] && $distance($x,$y) < $distance($column,$row)} {
+                set column $x
+                set row $y
+                break
+            }
+        }
+        lappend path [list $column $row]
+    }
+    return $path
+}
+
+# LONG TREE WIRES
+# The tree builder can feed a register group in the south strip from a
+# buffer in the band, and the wire then runs round a table macro and loses
+# its slew. Every tree buffer that lies over 400 um of branch from its
+# driver and sees over 0.14 ns of slew at placement (about 0.17 ns once
+# routed and filled, against the limit of 0.2 ns) gets a repeater of its
+# own halfway along the branch.
+estimate_parasitics -placement
+set repeaters 0
+foreach tap [collect_taps] {
+    lassign $tap net arrival loads tap_x tap_y
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {![regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
+            continue
+        }
+        set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slew_max] <= 0.14} {
+            continue
+        }
+        fill_distances ::repeater_field [grid_cell {*}[centre [$load getBBox]]]
+        set path [branch_path ::repeater_field [grid_cell $tap_x $tap_y]]
+        if {[llength $path] * $grid_step < 400.0} {
+            continue
+        }
+        lassign [lindex $path [expr {[llength $path] / 2}]] column row
+        set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_repeater_$repeaters]
+        set repeater_net [odb::dbNet_create $block clock_repeater_$repeaters]
+        $repeater_net setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $repeater_net
+        [$repeater findITerm X] connect $repeater_net
+        [$repeater findITerm A] connect $net
+        $repeater setLocation [expr {round(($grid_x0 + ($column + 0.5) * $grid_step) * $dbu)}] \
+            [expr {round(($grid_y0 + ($row + 0.5) * $grid_step) * $dbu)}]
+        $repeater setPlacementStatus PLACED
+        puts [format "CTS repeater %d for %s on %s, %.0f um" $repeaters [get_full_name $pin] [$net getName] \
+            [expr {[llength $path] * $grid_step}]]
+        incr repeaters
+    }
+}
+if {$repeaters} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# MACRO BRANCHES
+# Each macro's two clock pins are fed by a buffer 14 um in front of them, on
+# the side that they face. Behind it a chain of sg13g2_buf_8 reaches back to
+# a tap of the register tree, the first of them beside the tap, so that the
+# tap net only gains one load next to its driver. The chain has enough
+# buffers to bring the pins to the lead, and at least one every 400 um, so
+# that no wire of a branch is longer than 400 um and the macro clock pins
+# keep their slew at every corner. A buffer takes about 0.17 ns at the slow
+# corner.
+set stage_length 400.0
+set stage_delay 0.17
+
+proc fewest_buffers {length} {
+    expr {int(ceil($length / $::stage_length)) + 1}
+}
+
+# Picks the tap and the chain length that bring a macro's pins nearest to
+# the lead ahead of the register mean, for a given delay per buffer. Taps
+# keep at most 8 loads, the branches that they already feed included.
+proc pick_tap {macro taps delay added} {
+    set target [expr {$::register_mean - $::lead}]
+    set best ""
+    foreach tap $taps {
+        lassign $tap net arrival loads tap_x tap_y
+        set length [branch_length $macro $tap_x $tap_y]
+        if {[dict exists $added [$net getName]]} {
+            incr loads [dict get $added [$net getName]]
+        }
+        if {$length eq "" || $loads >= 8} {
+            continue
+        }
+        set buffers [expr {max([fewest_buffers $length], int(round(($target - $arrival) / $delay)))}]
+        set cost [expr {abs($target - $arrival - $buffers * $delay)}]
+        if {$best eq "" || $cost < [lindex $best 0] - 0.005 || ($cost < [lindex $best 0] + 0.005 && $buffers < [lindex $best 6])} {
+            set best [list $cost $net $arrival $length $tap_x $tap_y $buffers]
+        }
+    }
+    if {$best eq ""} {
+        error "no tap of the core clock tree reaches $macro"
+    }
+    return $best
+}
+
+proc branch_length {macro tap_x tap_y} {
+    upvar #0 ::distance_of_$macro distance
+    lassign [grid_cell $tap_x $tap_y] column row
+    if {![info exists distance($column,$row)]} {
+        return ""
+    }
+    expr {$distance($column,$row) * $::grid_step}
+}
+
+proc chain_of {macro} {
+    set chain {}
+    set stage 1
+    while {[set inst [$::block findInst ${macro}_clock_stage$stage]] ne "NULL"} {
+        lappend chain $inst
+        incr stage
+    }
+    return $chain
+}
+
+# Builds the chain of the given number of buffers from a tap net to the
+# macro's pins, spread evenly along the branch, and removes the chain that
+# fed it before.
+proc hang {macro net tap_x tap_y buffers} {
+    foreach inst [chain_of $macro] {
+        set old_net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old_net
+    }
+    set path [branch_path ::distance_of_$macro [grid_cell $tap_x $tap_y]]
+    set steps [expr {[llength $path] - 1}]
+    set stages [expr {$buffers - 1}]
+    set load [[$::block findInst ${macro}_clock_buffer] findITerm A]
+    if {[$load getNet] ne "NULL"} {
+        $load disconnect
+    }
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        lassign [lindex $path end-[expr {int(round($stage * $steps / double($stages)))}]] column row
+        set stage_inst [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_8] ${macro}_clock_stage$stage]
+        set stage_net [odb::dbNet_create $::block ${macro}_clock_stage$stage]
+        $stage_net setSigType CLOCK
+        [$stage_inst findITerm X] connect $stage_net
+        $load connect $stage_net
+        set x [expr {round(($::grid_x0 + ($column + 0.5) * $::grid_step) * $::dbu)}]
+        set y [expr {round(($::grid_y0 + ($row + 0.5) * $::grid_step) * $::dbu)}]
+        $stage_inst setLocation $x $y
+        $stage_inst setPlacementStatus PLACED
+        set load [$stage_inst findITerm A]
+    }
+    $load connect $net
+}
+
+# The lead is 0.5 ns ahead of the register mean at the slow corner. Up to
+# three rounds measure each macro and rebuild the branches that lead by less
+# than 0.42 or more than 0.58 ns, with the delay per buffer that their own
+# branch showed.
+set ::clock_tree_built 1
+set lead 0.5
+set register_mean [mean_clock_arrival core_clk slow]
+set taps [collect_taps]
+puts [format "CTS %d buffers in the core clock tree, register mean %.3f ns" [llength $taps] $register_mean]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro [$inst getName]
+    lappend macros $macro
     set pins [lmap name {A_CLK A_BIST_CLK} {$inst findITerm $name}]
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] [$inst getName]_clock_buffer]
-    set buffer_net [odb::dbNet_create $block [$inst getName]_clock]
+    lassign [centre [[lindex $pins 0] getBBox]] x y
+    set facing [expr {$y > ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2 ? 1 : -1}]
+    set y [expr {$y + $facing * round(14.0 * $dbu)}]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] ${macro}_clock_buffer]
+    set buffer_net [odb::dbNet_create $block ${macro}_clock]
     $buffer_net setSigType CLOCK
     [$buffer findITerm X] connect $buffer_net
     foreach iterm $pins {
         $iterm connect $buffer_net
     }
-    dict set pin_places [$buffer getName] [centre [[lindex $pins 0] getBBox]]
-    lappend macro_buffers $buffer
-    lappend macro_nets [$buffer_net getName]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    fill_distances ::distance_of_$macro [grid_cell $x $y]
 }
-set used {}
-foreach buffer $macro_buffers {
-    lassign [dict get $pin_places [$buffer getName]] x y
-    lassign [pick_tap $taps $x $y 0.14 $used] error net arrival distance tap_x tap_y
-    hang $buffer $net $distance $tap_x $tap_y
-    lappend used [$net getName]
+set added {}
+foreach macro $macros {
+    lassign [pick_tap $macro $taps $stage_delay $added] error net arrival length tap_x tap_y buffers
+    hang $macro $net $tap_x $tap_y $buffers
+    dict incr added [$net getName]
+    puts [format "CTS %s from %s at %.3f, %.0f um, %d buffers" $macro [$net getName] $arrival $length $buffers]
 }
 global_connect
 detailed_placement
 
 for {set round 1} {$round <= 3} {incr round} {
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set register_mean [mean_clock_arrival core_clk slow]
     set taps [collect_taps]
+    set added {}
     set moved 0
-    foreach buffer $macro_buffers {
-        set name [$buffer getName]
-        set macro_arrival [pin_latency [get_pins [string map {_clock_buffer {}} $name]/A_CLK] slow]
+    foreach macro $macros {
+        set macro_arrival [pin_latency [get_pins $macro/A_CLK] slow]
         set own_lead [expr {$register_mean - $macro_arrival}]
         if {abs($own_lead - $lead) <= 0.08} {
             continue
         }
-        set old_net [[$buffer findITerm A] getNet]
-        lassign [dict get $pin_places $name] x y
-        set tap_arrival [pin_latency [get_pins $name/A] slow]
-        set through [expr {$macro_arrival - $tap_arrival}]
-        set others [lsearch -all -inline -not -exact $used [$old_net getName]]
-        lassign [pick_tap $taps $x $y $through $others] error net arrival distance tap_x tap_y
+        set chain [chain_of $macro]
+        set first [expr {[llength $chain] ? [lindex $chain end] : [$block findInst ${macro}_clock_buffer]}]
+        set old_net [[$first findITerm A] getNet]
+        set tap_arrival [pin_latency [get_pins [$first getName]/A] slow]
+        set delay [expr {($macro_arrival - $tap_arrival) / ([llength $chain] + 1)}]
+        dict incr added [$old_net getName] -1
+        lassign [pick_tap $macro $taps $delay $added] error net arrival length tap_x tap_y buffers
         if {$error > abs($own_lead - $lead) - 0.03} {
+            dict incr added [$old_net getName]
             continue
         }
-        hang $buffer $net $distance $tap_x $tap_y
-        set used [concat $others [list [$net getName]]]
+        hang $macro $net $tap_x $tap_y $buffers
+        dict incr added [$net getName]
         incr moved
-        puts [format "CTS round %d %s lead %.3f, to %s at %.3f, %.0f um away" $round $name $own_lead [$net getName] $arrival $distance]
+        puts [format "CTS round %d %s lead %.3f, to %s at %.3f, %.0f um, %d buffers of %.3f ns" \
+            $round $macro $own_lead [$net getName] $arrival $length $buffers $delay]
     }
     if {$moved == 0} {
         break
     }
+    global_connect
     detailed_placement
 }
+set macro_buffers [lmap inst [$block getInsts] {
+    if {![regexp {_clock_(buffer|stage\d+)$} [$inst getName]]} continue
+    set inst
+}]
 set_dont_touch [get_cells [lmap buffer $macro_buffers {$buffer getName}]]
 set_dont_touch [get_cells spare_*_flop]
 
