@@ -101,3 +101,82 @@ proc repair_shift_hold {stage estimate} {
     estimate_parasitics -$estimate
     report_corners $stage.shift.repaired
 }
+
+# EXTRACTION
+# The kit's extraction rules describe the typical process. The timing of a
+# routed stage reads them at 1.12 times their capacitance for the slow
+# corner and 0.88 times for the fast one, as sign-off does, with the cut
+# resistances of the technology LEF, so that the last repairs see the loads
+# that sign-off will see.
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set capacitance_scales {slow 1.12 typ 1.0 fast 0.88}
+
+proc extract_corners {spef} {
+    dict for {layer ohms} $::cut_resistances {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    set unit [string first "\n*C_UNIT 1 PF\n" $text]
+    if {$unit < 0 || $unit > 4000} {
+        error "$spef has no capacitance unit of 1 PF in its header"
+    }
+    dict for {corner scale} $::capacitance_scales {
+        set scaled [file rootname $spef]_$corner.spef
+        set channel [open $scaled w]
+        puts -nonewline $channel [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT $scale PF\n"]
+        close $channel
+        if {[dict exists $::corner_libraries $corner]} {
+            read_spef -corner $corner $scaled
+        }
+    }
+}
+
+# METAL FILL
+# The chip's TopMetal2 supply straps cross the block along the long axis in
+# two bands of 30 um, centred at a third and two thirds of the die height,
+# and land on the TopMetal1 taps there. TopMetal2 fill stays 5 um clear of
+# both bands, the kit's TM2.bR spacing to a wide line, so that a strap of up
+# to 30 um fits anywhere in a band.
+proc topmetal2_bands {} {
+    set block [ord::get_db_block]
+    set height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
+    set bands {}
+    foreach share {0.3333 0.6667} {
+        set centre [expr {round($height * $share / 0.01) * 0.01}]
+        lappend bands [list [expr {$centre - 15.0}] [expr {$centre + 15.0}]]
+    }
+    return $bands
+}
+
+proc metal_fill {rules} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    density_fill -rules $rules
+    set cleared 0
+    foreach fill [$block getFills] {
+        if {[[$fill getTechLayer] getName] ne "TopMetal2"} {
+            continue
+        }
+        set box [$fill getRect]
+        foreach band [topmetal2_bands] {
+            lassign $band low high
+            if {[$box yMax] > ($low - 5.0) * $dbu && [$box yMin] < ($high + 5.0) * $dbu} {
+                odb::dbFill_destroy $fill
+                incr cleared
+                break
+            }
+        }
+    }
+    puts "FILL $cleared TopMetal2 fill shapes cleared from the strap bands"
+}
+
+proc remove_metal_fill {} {
+    foreach fill [[ord::get_db_block] getFills] {
+        odb::dbFill_destroy $fill
+    }
+}

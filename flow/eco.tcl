@@ -1,16 +1,18 @@
 set thread_count 8
 source flow/corners.tcl
-read_checkpoint_with_tree $build/droute.odb
+read_checkpoint_with_tree $build/fill.odb
 
 set block [ord::get_db_block]
-set rules $platform/rcx_patterns.rules
+set spef $build/eco.spef
 
+# A check fails here when its slack is below the margin that the block
+# keeps in hand: 0.1 ns of setup and 0.07 ns of hold.
 proc failing_checks {} {
     set count 0
     foreach corner [dict keys $::corner_libraries] {
-        foreach side {max min} {
+        foreach side {max min} margin {0.1 0.07} {
             set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack]
-            if {[llength $paths] && [get_property [lindex $paths 0] slack] < 0.0} {
+            if {[llength $paths] && [get_property [lindex $paths 0] slack] < $margin} {
                 incr count
             }
         }
@@ -26,10 +28,12 @@ proc limit_faults {report} {
     regexp {VIOLATED} $text
 }
 
-# One repair round on the routed layout. Fillers make room for new cells,
-# and every net whose pins changed or moved loses its wires before the
-# incremental routes.
+# One repair round on the filled layout. Metal fill and filler cells make
+# room for new cells and wires, and every net whose pins changed or moved
+# loses its wires before the incremental routes. Fill is added again after
+# the detailed route, and the round ends on a fresh extraction.
 proc repair_round {label commands} {
+    remove_metal_fill
     remove_fillers
     set before {}
     foreach inst [$::block getInsts] {
@@ -64,12 +68,13 @@ proc repair_round {label commands} {
     check_placement -verbose
     detailed_route -output_drc $::build/eco_violations.rpt -verbose 1
     check_antennas -report_file $::build/eco_antennas.rpt
-    extract_parasitics -ext_model_file $::rules -for_timing
+    metal_fill $::build/fill_rules.json
+    extract_corners $::spef
 }
 
 # FUNCTIONAL MODE
-extract_parasitics -ext_model_file $rules -for_timing
-report_corners routed
+extract_corners $spef
+report_corners filled
 set failures [failing_checks]
 incr failures [limit_faults $build/eco_limits.rpt]
 if {$failures == 0} {
@@ -77,9 +82,9 @@ if {$failures == 0} {
 } else {
     repair_round func {
         set_clock_uncertainty -hold 0.12 [macro_clock_pins]
-        repair_design -cap_margin 15 -slew_margin 15
-        repair_timing -setup -setup_margin 0.0
-        repair_timing -hold -hold_margin 0.03
+        repair_design -cap_margin 10 -slew_margin 10
+        repair_timing -setup -setup_margin 0.15
+        repair_timing -hold -hold_margin 0.08
     }
     unset_clock_uncertainty -hold [macro_clock_pins]
     read_sdc $::env(SDC)
@@ -93,13 +98,13 @@ if {$failures == 0} {
 set_mode shift
 read_sdc constraints/porrima_shift.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rules -for_timing
-report_corners shift.routed
+extract_corners $spef
+report_corners shift.filled
 if {[failing_checks] == 0} {
     puts "ECO shift: nothing fails on the routed layout"
 } else {
     repair_round shift {
-        repair_timing -hold -hold_margin 0.03
+        repair_timing -hold -hold_margin 0.08
     }
     report_corners shift.eco
 }

@@ -1,10 +1,10 @@
 source flow/corners.tcl
-read_checkpoint_with_tree $build/eco.odb
+read_checkpoint_with_tree $build/droute.odb
 
 # METAL FILL
-# Fill goes into the routed database, so that the extraction behind it and
-# sign-off's own see it. The rules are the platform's with closer spacing
-# (fill_rules.py).
-density_fill -rules $build/fill_rules.json
+# Fill goes into the routed database ahead of the last repairs, so that the
+# extraction behind them and sign-off's own see it. The rules are the
+# platform's with closer spacing (fill_rules.py).
+metal_fill $build/fill_rules.json
 
 save_stage fill

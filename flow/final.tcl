@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_checkpoint_with_tree $build/fill.odb
+read_checkpoint_with_tree $build/eco.odb
 
 # FINAL DATABASE
 # The DEF is written ahead of extraction, which drops the router's patches.
@@ -11,10 +11,9 @@ write_verilog -remove_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_8 sg13g2_
     $final/porrima.v
 
 # PARASITICS AND TIMING
-# One set of extraction rules serves every corner.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/porrima.spef
-read_spef $final/porrima.spef
+# porrima.spef holds the kit's typical extraction, and porrima_CORNER.spef
+# the same at each corner's capacitance scale.
+extract_corners $final/porrima.spef
 report_corners final
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $final/porrima_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $final/porrima_hold.rpt
