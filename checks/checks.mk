@@ -47,6 +47,13 @@ check-clock-slew:
 check-skew:
 	@$(CHECK_TOOLS) tclsh checks/skew.tcl --def $(FINAL_DEF) --spef "$(FINAL_SPEF)" --out $(CHECKS_OUT)/skew
 
+# FAULT EDITS
+# The fault tests that change the layout edit the final database of a copy
+# of the build and route the nets they touched again.
+fault-edit-%:
+	@mkdir -p $(CHECKS_OUT)
+	@$(PNR) -log $(CHECKS_OUT)/fault_$*.log tests/faults/$*.tcl
+
 # ALL OWN CHECKS
 # Every check runs, and the target fails if any of them failed.
 OWN_CHECKS = check-scan-shift check-bist-netlist check-x-after-reset check-tiles check-tm2-spacing \

@@ -6,10 +6,13 @@ set started [clock seconds]
 set reports [clock_tree_reports $option]
 
 # LIMITS AND SLEWS
+# Every clock that reaches the tree must have a clock-path limit in every
+# mode, and a clock without one fails the check like a pin over the limit.
 set violations [open [dict get $option out]/violations.txt w]
 set checked 0
 set over 0
 set limited {}
+set unlimited {}
 set worst {0 {} {} {}}
 foreach {corner mode report} $reports {
     set limits {}
@@ -24,6 +27,7 @@ foreach {corner mode report} $reports {
             }
             foreach clock [split $clocks ,] {
                 if {![dict exists $limits $clock]} {
+                    dict set unlimited "$clock ($mode)" 1
                     continue
                 }
                 incr checked
@@ -48,13 +52,16 @@ close $violations
 lassign $worst slew pin corner mode
 set worst_text [format "worst clock pin slew %.0f ps at %s (%s, %s)" [expr {$slew * 1000}] $pin $corner $mode]
 set seconds [expr {[clock seconds] - $started}]
-if {[dict size $limited] == 0} {
-    pass "the constraints set no clock-path transition limit; $worst_text, $seconds s"
-}
 if {$over > 0} {
     foreach line [lrange [split [read_text [dict get $option out]/violations.txt] \n] 0 19] {
         puts $line
     }
+}
+if {[dict size $unlimited] > 0} {
+    set over_text [expr {$over > 0 ? "$over of $checked clock pin slews over the limit, " : ""}]
+    fail "the constraints set no clock-path transition limit on [join [dict keys $unlimited] {, }]; $over_text$worst_text"
+}
+if {$over > 0} {
     fail "$over of $checked clock pin slews over the clock-path limit; $worst_text"
 }
 set limit_text [join [lmap {clock value} $limited {format "%s %.0f ps" $clock [expr {$value * 1000}]}] ", "]

@@ -30,7 +30,8 @@ read_spef $::env(CHECK_SPEF)
 # CLOCK TREE PINS
 # Each clock is followed from its source through buffers, inverters, muxes
 # and clock gates to the clock pins of registers and macros. A clock that
-# reaches any other pin of a sequential cell goes no further.
+# reaches any other pin of a sequential cell goes no further. Delay cells
+# (sg13g2_dlygate*) pass the clock on like buffers.
 proc clock_names {pin} {
     join [lmap clock [get_property $pin clocks] {get_name $clock}] ,
 }
@@ -75,7 +76,7 @@ while {[llength $queue] > 0} {
                 set kind [expr {[string match RM_IHPSG13_* $master] ? "macro" : "register"}]
                 puts $report [format "sink %s %.4f %s %s" $name $latency $clocks $kind]
                 incr sinks
-            } elseif {![regexp {^(sg13g2_(s?df|dl|sighold)|RM_IHPSG13_)} $master]} {
+            } elseif {![regexp {^(sg13g2_(s?df|dl[hl]|sighold)|RM_IHPSG13_)} $master]} {
                 set outputs [get_pins -of_objects $cell -filter "direction == output"]
             }
             puts $report [format "pin %s %.4f %s" $name [get_property $pin slew_max] $clocks]

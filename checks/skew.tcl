@@ -1,13 +1,15 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set option [options {def build/final/porrima.def spef {} corners {slow fast typ} modes {func shift}
-                     sdc constraints/porrima_%s.sdc out build/checks/skew}]
+                     sdc constraints/porrima_%s.sdc out build/checks/skew macros 12}]
 set started [clock seconds]
 set reports [clock_tree_reports $option]
 
 # INSERTION DELAY AND SKEW
 # Macro clock pins are reported apart from the registers, because the tree
-# drives them early on purpose.
+# drives them early on purpose. The macros' input hold rests on that lead, so
+# every macro clock pin must see the clock before the earliest register leaf
+# of the same clock, at every corner and in every mode.
 proc spread {values} {
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
@@ -20,6 +22,8 @@ set columns "%-5s %-6s %-11s %-8s %6s %9s %9s %9s %9s"
 puts $table [format $columns corner mode clock sinks count min_ns mean_ns max_ns skew_ns]
 set figures 0
 set worst_skew {0 {}}
+set lead_problems {}
+set least_lead {}
 foreach {corner mode report} $reports {
     set latencies {}
     set complete 0
@@ -50,8 +54,39 @@ foreach {corner mode report} $reports {
             set worst_skew [list $skew "$clock, $corner, $mode"]
         }
     }
+
+    # MACRO LEAD
+    set macro_count 0
+    foreach key [dict keys $latencies "* macro"] {
+        set clock [lindex $key 0]
+        set macro_latencies [dict get $latencies $key]
+        incr macro_count [llength $macro_latencies]
+        if {![dict exists $latencies "$clock register"]} {
+            lappend lead_problems "$corner $mode $clock: macro clock pins but no register leaf"
+            continue
+        }
+        set lead [expr {[tcl::mathfunc::min {*}[dict get $latencies "$clock register"]] - [tcl::mathfunc::max {*}$macro_latencies]}]
+        if {$lead <= 0} {
+            lappend lead_problems [format "%s %s %s: latest macro clock pin %.3f ns after the earliest register leaf" \
+                $corner $mode $clock [expr {-$lead}]]
+        }
+        if {$least_lead eq "" || $lead < [lindex $least_lead 0]} {
+            set least_lead [list $lead "$clock, $corner, $mode"]
+        }
+    }
+    if {$macro_count < [dict get $option macros]} {
+        lappend lead_problems "$corner $mode: $macro_count macro clock pins reached, not [dict get $option macros]"
+    }
 }
 close $table
 
+if {[llength $lead_problems] > 0} {
+    foreach line [lrange $lead_problems 0 19] {
+        puts $line
+    }
+    fail "macro clock pins not ahead of the register leaves in [llength $lead_problems] corner and mode reports (table [dict get $option out]/skew.txt)"
+}
+
 set seconds [expr {[clock seconds] - $started}]
-pass [format "%d clock figures in %s; largest register skew %.3f ns (%s), %d s" $figures [dict get $option out]/skew.txt {*}$worst_skew $seconds]
+pass [format "%d clock figures in %s; largest register skew %.3f ns (%s); macro clock pins at least %.3f ns ahead of the register leaves (%s), %d s" \
+    $figures [dict get $option out]/skew.txt {*}$worst_skew {*}$least_lead $seconds]

@@ -4,7 +4,8 @@ import sys
 
 import klayout.db as db
 
-LAYERS = {"TopMetal1": (126, 0), "TopMetal2": (134, 0)}
+# Drawn metal (datatype 0) and metal fill (datatype 22) of each layer
+LAYERS = {"TopMetal1": (126, (0, 22)), "TopMetal2": (134, (0, 22))}
 WIDE_UM = 5.0
 RUN_UM = 50.0
 SPACE_UM = 5.0
@@ -45,12 +46,16 @@ report = open(os.path.join(args.out, "violations.txt"), "w")
 violations = 0
 summary = []
 closest = None
-for name, (number, datatype) in LAYERS.items():
-    index = layout.find_layer(number, datatype)
-    if index is None:
+for name, (number, datatypes) in LAYERS.items():
+    metal = db.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            metal += db.Region(top.begin_shapes_rec(index))
+    if metal.is_empty():
         summary.append(f"no {name}")
         continue
-    metal = db.Region(top.begin_shapes_rec(index)).merged()
+    metal = metal.merged()
     half = int(round(WIDE_UM / 2 / dbu))
     wide = metal.sized(-half).sized(half) & metal
     pairs = metal.separation_check(

@@ -1,0 +1,59 @@
+# OWN CHECKS
+# Each fault damages the copied final netlist, layout or GDS, and the own
+# check must fail on it with the text given.
+
+[[fault]]
+name = "broken_scan_link"
+build = "python3 tests/faults/break_scan_link.py"
+command = "make check-scan-shift"
+says = "chain faults"
+needs = ["build/final/porrima.v"]
+
+[[fault]]
+name = "stuck_bist_write_bit"
+build = "python3 tests/faults/tie_bist_data_bit.py"
+command = "make check-bist-netlist"
+says = "BIST on the clean netlist: BIST done 1 running 0 fail 000000000010"
+needs = ["build/final/porrima.v"]
+
+[[fault]]
+name = "unreset_tlast"
+build = "python3 tests/faults/cut_flop_reset.py"
+command = "make check-x-after-reset"
+says = "XCHECK m_axis_tlast is x"
+needs = ["build/final/porrima.v"]
+
+[[fault]]
+name = "missing_spare_group"
+build = "python3 tests/faults/remove_spare_group.py"
+command = "make check-tiles"
+says = "tiles with free rows lack a spare group or decap"
+needs = ["build/final/porrima.def"]
+
+[[fault]]
+name = "close_tm2_straps"
+build = "python3 tests/faults/draw_close_tm2_pair.py"
+command = "make check-tm2-spacing"
+says = "TopMetal2 3.000 um"
+needs = ["build/final/porrima.gds"]
+
+[[fault]]
+name = "added_cells"
+build = "python3 tests/faults/add_cells.py"
+command = "make check-utilization"
+says = "outside 52% to 60%"
+needs = ["build/final/porrima.def"]
+
+[[fault]]
+name = "weak_clock_root"
+build = "make fault-edit-weaken_clock_root"
+command = "make check-clock-slew"
+says = "core_clk clkbuf_0_core_clk/X slew"
+needs = ["build/final/porrima.odb", "build/final/porrima.def"]
+
+[[fault]]
+name = "late_macro_clock"
+build = "make fault-edit-move_macro_clock"
+command = "make check-skew"
+says = "latest macro clock pin"
+needs = ["build/final/porrima.odb", "build/final/porrima.def"]
