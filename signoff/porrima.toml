@@ -1,4 +1,4 @@
-include = ["signoff/porrima.limits.toml", "signoff/porrima_ports.toml"]
+include = ["signoff/porrima.limits.toml", "signoff/porrima_ports.toml", "signoff/porrima_faults.toml"]
 design = "design.json"
 patience = 3
 
@@ -85,9 +85,39 @@ modes = ["shift"]
 from = ["core_rst_n", "fabric_rst_n"]
 reason = "test mode bypasses the reset synchronizers so that the tester drives the resets directly, and holds them static during shift and capture"
 
-# DECKS
-# The kit's extra DRC rules run on one core and took most of the hour of a
-# whole run; they passed on the final of the first whole sign-off. A release
-# of over 10,000 cells leaves them out as well.
-[decks]
-extra_rules = false
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/porrima.lef"
+built = "build/views/porrima.lef"
+
+[[rebuilt]]
+committed = "views/porrima_slow.lib"
+built = "build/views/porrima_slow.lib"
+
+[[rebuilt]]
+committed = "views/porrima_typ.lib"
+built = "build/views/porrima_typ.lib"
+
+[[rebuilt]]
+committed = "views/porrima_fast.lib"
+built = "build/views/porrima_fast.lib"
+
+[[rebuilt]]
+committed = "views/porrima_func.sdc"
+built = "build/views/porrima_func.sdc"
+
+[[rebuilt]]
+committed = "views/porrima_shift.sdc"
+built = "build/views/porrima_shift.sdc"
+
+[[rebuilt]]
+committed = "views/porrima_mbist.sdc"
+built = "build/views/porrima_mbist.sdc"
+
+[[rebuilt]]
+committed = "views/spare_map.csv"
+built = "build/views/spare_map.csv"
+
+[[rebuilt]]
+committed = "views/porrima_scan.txt"
+built = "build/views/porrima_scan.txt"
