@@ -55,7 +55,7 @@
       "+test=pilot_hold",
       "+test=queued",
       "+test=jtag",
-      "+test=late_reset"
+      "+test=clock_stop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,11 +24,13 @@ def segment():
     return [pilot(), data(), pilot()]
 
 
-# Framing errors: late marker, missing marker, early marker in a data block, and an early
-# marker right after a window completes, with a complete segment after each error.
+# Framing errors: a marker 25 symbols late, a missing pilot block, a missing marker 100
+# symbols before the next one, an early marker in a data block, and an early marker right
+# after a window completes, with a complete segment after each error.
 FRAMING = ([data(60)] + segment()
            + [data(), data(25)] + segment()
            + [data(), pilot(False)] + segment()
+           + [data(), pilot(False), data(64)] + segment()
            + [data(700)] + segment()
            + [pilot(), data(100)])
 
@@ -58,8 +60,9 @@ RUNS = [
     {"name": "queued", "seed": 110, "pieces": Channel.periods(4),
      "channel": {"offset_a": -0.3, "offset_b": 0.2, "phase_a": -2.5}},
     {"name": "jtag", "seed": 111, "pieces": []},
-    {"name": "late_reset", "seed": 112, "pieces": Channel.periods(2),
-     "gains": (GAIN_A, GAIN_B), "channel": {"offset_a": -0.25, "offset_b": 0.35, "phase_a": 1.7}},
+    {"name": "clock_stop", "seed": 113, "pieces": Channel.periods(4),
+     "gains": (GAIN_A, GAIN_B), "event": 3150, "after": (GAIN_A, GAIN_B),
+     "channel": {"offset_a": -0.25, "offset_b": 0.35, "phase_a": 1.7}},
 ]
 
 
@@ -72,6 +75,26 @@ def write_words(path, words, digits):
 
 def beat_words(beats):
     return [(tlast << 48) | tdata for tlast, tdata in beats]
+
+
+# Samples at position 0 without a marker, each with the distance to the next marker.
+def missing_markers(samples):
+    found = []
+    locked = False
+    position = 0
+    for index, (tuser, _) in enumerate(samples):
+        if not locked:
+            locked, position = bool(tuser), 1
+        elif tuser:
+            position = 1
+        elif position == 0:
+            locked = False
+            found.append(index)
+        else:
+            position = (position + 1) % PERIOD_LEN
+    marks = [index for index, (tuser, _) in enumerate(samples) if tuser]
+    return [(index, min([m for m in marks if m > index], default=len(samples)) - index)
+            for index in found]
 
 
 def build(run, root):
@@ -93,6 +116,9 @@ def build(run, root):
             post, _ = jmd_model.run_model(samples[event:], after)
 
     assert len(expect) % DATA_LEN == 0 and len(post) % DATA_LEN == 0
+    if run["name"] == "framing":
+        slips = [slip for _, slip in missing_markers(samples)]
+        assert any(1 <= slip <= 35 for slip in slips) and any(slip > PILOT_LEN for slip in slips), slips
     if event:
         assert PILOT_LEN <= event % PERIOD_LEN < PERIOD_LEN
 

@@ -57,3 +57,14 @@ build = "make fault-edit-move_macro_clock"
 command = "make check-skew"
 says = "latest macro clock pin"
 needs = ["build/final/porrima.odb", "build/final/porrima.def"]
+
+# BENCH
+# A patch of the RTL that the bench's own assertions must catch.
+
+[[fault]]
+patch = "tests/faults/tracker_loop_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/segment_boundary_stall.patch"
+fails = "bench"

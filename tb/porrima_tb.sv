@@ -71,6 +71,9 @@ module porrima_tb;
 
   logic [15:0] bus_haddr = 16'h0000;               // master address, bits 15:12 select the slave
   bit          fabric_stopped = 1'b0;
+  bit          core_stopped = 1'b0;                // a stopped clock stays low
+  bit          tck_stopped = 1'b0;
+  bit          test_mode = 1'b0;                   // SCAN_MODE set, so the reset synchronizers are bypassed
   bit          bus_on_core = 1'b0;                 // test mode clocks the AHB registers from core_clk
   wire         bus_clock = bus_on_core ? core_clk : fabric_clk;
 
@@ -161,7 +164,7 @@ module porrima_tb;
   initial begin
     #1.1;
     forever begin
-      core_clk = 1'b1;
+      core_clk = !core_stopped;
       #(core_period / 2.0);
       core_clk = 1'b0;
       #(core_period / 2.0);
@@ -181,7 +184,7 @@ module porrima_tb;
   initial begin
     #11.3;
     forever begin
-      tck = 1'b1;
+      tck = !tck_stopped;
       #(TCK_PERIOD / 2.0);
       tck = 1'b0;
       #(TCK_PERIOD / 2.0);
@@ -253,7 +256,7 @@ module porrima_tb;
 
   // core ports during reset and up to the second rising edge after its release
   int core_sync_edges = 0;
-  wire core_quiet = !core_rst_n || core_sync_edges < 2;
+  wire core_quiet = !core_rst_n || (!test_mode && core_sync_edges < 2);
 
   always @(posedge core_clk)
     if (!core_rst_n)
@@ -371,6 +374,38 @@ module porrima_tb;
       end
     end
   endtask
+
+  // Samples at position 0 without a marker while locked, each with the number of
+  // samples up to the next marker.
+  int missing_markers[$];
+  int marker_slips[$];
+
+  function automatic void find_missing_markers();
+    int  position = 0;
+    bit  locked = 1'b0;
+    missing_markers.delete();
+    marker_slips.delete();
+    for (int index = 0; index < sample_count; index++) begin
+      if (!locked) begin
+        locked = stream_words[index][32];
+        position = 1;
+      end else if (stream_words[index][32]) begin
+        position = 1;
+      end else if (position == 0) begin
+        locked = 1'b0;
+        missing_markers.push_back(index);
+      end else begin
+        position = (position + 1) % PERIOD_LEN;
+      end
+    end
+    foreach (missing_markers[slot]) begin
+      int next = sample_count;
+      foreach (markers[mark])
+        if (markers[mark] > missing_markers[slot] && markers[mark] < next)
+          next = markers[mark];
+      marker_slips.push_back(next - missing_markers[slot]);
+    end
+  endfunction
 
   // SEED ESTIMATE
   function automatic int sample_component(input logic [15:0] raw);
@@ -969,6 +1004,8 @@ module porrima_tb;
     check(accepted_samples == sample_count, $sformatf("only %0d of %0d samples accepted", accepted_samples, sample_count));
     symbol_cycles = real'(last_accept_cycle - first_accept_cycle) / real'(accepted_samples - 1);
     $display("FIGURE symbol_cycles %0.4f", symbol_cycles);
+    check(accepted_samples > 1 && symbol_cycles <= 4.0,
+          $sformatf("the full-rate input took %0.4f cycles a symbol, more than 4.0", symbol_cycles));
     wait_for_beats(0, expect_count);
     check_status(0, count_last(0, expect_count));
   endtask
@@ -999,15 +1036,45 @@ module porrima_tb;
     check_status(0, count_last(0, expect_count));
   endtask
 
+  // At every sample that reaches position 0 without a marker the input is paused
+  // while framing is unlocked, and the error count and lock state are read.
   task automatic run_framing();
-    int errors;
-    bit locked;
-    int window;
+    int          errors;
+    bit          locked;
+    int          window;
+    int          first = 0;
+    bit          short_slip = 1'b0;
+    bit          long_slip = 1'b0;
+    logic [31:0] status0;
+    logic [31:0] status1;
     count_framing(0, sample_count, errors, locked, window);
     $display("framing: %0d marker faults in the stream, locked at the end %b", errors, locked);
+    find_missing_markers();
+    foreach (marker_slips[slot]) begin
+      short_slip |= marker_slips[slot] >= 1 && marker_slips[slot] < PILOT_LEN;
+      long_slip |= marker_slips[slot] > PILOT_LEN;
+    end
+    check(short_slip && long_slip, "the stream has no missing marker with a slip of 1 to 35 symbols and one of more than 36");
     write_case_gains();
     sink_ready_permille = 900;
-    stream_range(0, sample_count);
+
+    foreach (missing_markers[slot]) begin
+      stream_range(first, missing_markers[slot] + 1);
+      first = missing_markers[slot] + 1;
+      repeat (40) @(posedge fabric_clk);
+      ahb_read(STATUS0_ADDRESS, status0);
+      ahb_read(STATUS1_ADDRESS, status1);
+      count_framing(0, first, errors, locked, window);
+      $display("framing: no marker at position 0 at sample %0d, next marker %0d samples later, window from sample %0d dropped",
+               missing_markers[slot], marker_slips[slot], missing_markers[slot] - PERIOD_LEN);
+      check(status0[31:16] === 16'(errors),
+            $sformatf("STATUS0 framing errors %0d after the missing marker at sample %0d, expected %0d",
+                      status0[31:16], missing_markers[slot], errors));
+      check(status1[16] === 1'b0 && !locked,
+            $sformatf("STATUS1 still locked after the missing marker at sample %0d", missing_markers[slot]));
+    end
+
+    stream_range(first, sample_count);
     wait_for_beats(0, expect_count);
     check_status(0, count_last(0, expect_count));
   endtask
@@ -1118,6 +1185,7 @@ module porrima_tb;
   task automatic run_core_reset();
     int beats_before;
     write_case_gains();
+    late_resets();
     sink_ready_permille = 900;
     stream_range(0, event_index);
     beats_before = beats_expect;
@@ -1397,17 +1465,16 @@ module porrima_tb;
   // from its last sample. It is then streamed again after a core reset, and
   // reset once more at one of the cycles before that beat, which covers the
   // last symbols, the noise divider and the readout start. No beat may follow.
-  task automatic run_late_reset();
+  task automatic late_resets();
     int window_end;
     int first_beat;
-    write_case_gains();
     window_end = markers[1] + PILOT_LEN;
     sample_spacing = 1;
     first_valid_cycle = -1;
     stream_range(0, window_end);
     wait_for_beats(0, DATA_LEN);
     first_beat = first_valid_cycle - last_accept_cycle;
-    $display("late_reset: first beat %0d core cycles after the last sample of the window", first_beat);
+    $display("core_reset: first beat %0d core cycles after the last sample of the window", first_beat);
 
     beat_phase = 2;
     for (int lead = RESET_LEAD_FIRST; lead <= RESET_LEAD_LAST; lead++) begin
@@ -1418,14 +1485,9 @@ module porrima_tb;
       pulse_core_reset();
     end
     repeat (200) @(posedge core_clk);
-
-    // the whole stream at the normal rate
     beat_phase = 0;
     beats_expect = 0;
     sample_spacing = 4;
-    stream_range(0, sample_count);
-    wait_for_beats(0, expect_count);
-    check_status(0, count_last(0, expect_count));
   endtask
 
   // The sink stays stalled until the demodulator is held at the start of segment 2
@@ -1640,6 +1702,161 @@ module porrima_tb;
     wait_gain_transfer("after leaving test mode");
   endtask
 
+  // CLOCK STOPS
+  // A clock is stopped low just after one of its rising edges. The reset is then
+  // asserted, and the outputs are read after STOP_WAIT with no edge in between.
+  localparam real STOP_WAIT = 100.0;
+
+  task automatic stop_core_clock();
+    @(posedge core_clk);
+    #(core_skew);
+    core_stopped = 1'b1;
+    #(core_period);
+  endtask
+
+  task automatic stop_fabric_clock();
+    @(posedge fabric_clk);
+    #(FABRIC_SKEW);
+    fabric_stopped = 1'b1;
+    #(FABRIC_PERIOD);
+  endtask
+
+  function automatic void check_core_outputs_in_reset(input string when);
+    check(s_axis_tready === 1'b0, {"s_axis_tready not low ", when});
+    check(m_axis_tvalid === 1'b0, {"m_axis_tvalid not low ", when});
+    check(m_axis_tlast === 1'b0, {"m_axis_tlast not low ", when});
+  endfunction
+
+  // Test mode clocks the fabric domain from core_clk, so fabric_clk is stopped
+  // and the fabric domain is reset after each change of the clock select.
+  task automatic enter_test_mode();
+    logic [63:0] captured;
+    shift_instruction(IR_SCAN_MODE);
+    tap_shift(1'b0, 1, 64'd1, captured);
+    @(negedge fabric_clk);
+    fabric_stopped = 1'b1;
+    bus_on_core = 1'b1;
+    test_mode = 1'b1;
+    pulse_fabric_reset();
+  endtask
+
+  task automatic leave_test_mode();
+    logic [63:0] captured;
+    shift_instruction(IR_SCAN_MODE);
+    tap_shift(1'b0, 1, 64'd0, captured);
+    check(captured[0] === 1'b1, "SCAN_MODE lost in test mode");
+    test_mode = 1'b0;
+    bus_on_core = 1'b0;
+    fabric_stopped = 1'b0;
+    pulse_fabric_reset();
+  endtask
+
+  task automatic run_clock_stop();
+    logic [63:0] captured;
+    logic        sampled;
+    int          window_end;
+
+    // TRST_N WITH TCK STOPPED
+    // Shift-DR of IDCODE drives bit 0, a one, on tdo. Test mode is set, and the
+    // core reset that follows must go through its synchronizer again.
+    tap_go_idle();
+    enter_test_mode();
+    shift_instruction(IR_IDCODE);
+    tap_step(1'b1, 1'b0, sampled);
+    tap_step(1'b0, 1'b0, sampled);
+    tap_step(1'b0, 1'b0, sampled);
+    @(negedge tck);
+    #2;
+    check(tdo === 1'b1, "tdo does not drive bit 0 of IDCODE in Shift-DR");
+    tck_stopped = 1'b1;
+    #(TCK_PERIOD);
+    trst_n = 1'b0;
+    #(STOP_WAIT);
+    check(tdo === 1'b0, "tdo not low with trst_n asserted and TCK stopped");
+    test_mode = 1'b0;
+    bus_on_core = 1'b0;
+    fabric_stopped = 1'b0;
+    pulse_core_reset();
+    pulse_fabric_reset();
+    tms = 1'b1;
+    tck_stopped = 1'b0;
+    @(negedge tck);
+    #(TCK_PERIOD);
+    trst_n = 1'b1;
+    current_instruction = IR_IDCODE;
+    tap_go_idle();
+    tap_shift(1'b0, 32, '0, captured);
+    check_word(captured[31:0], IDCODE_VALUE, "IDCODE after trst_n with TCK stopped");
+    shift_instruction(IR_SCAN_MODE);
+    tap_shift(1'b0, 1, 64'd0, captured);
+    check(captured[0] === 1'b0, "SCAN_MODE not cleared by trst_n with TCK stopped");
+    wait_gain_transfer("after trst_n with TCK stopped");
+
+    // CORE RESET WITH CORE_CLK STOPPED, TEST MODE
+    // The second window is framed into bank 0 and the clock stops one edge after
+    // its last trailing pilot, before the pilot estimator takes it. The reset is
+    // released with the clock stopped, as the bypass allows. Any pilot state left
+    // from here would seed the first window below.
+    enter_test_mode();
+    window_end = markers[2] + PILOT_LEN;
+    stream_range(markers[1], window_end);
+    stop_core_clock();
+    core_rst_n = 1'b0;
+    #(STOP_WAIT);
+    check_core_outputs_in_reset("with core_rst_n asserted and core_clk stopped in test mode");
+    core_rst_n = 1'b1;
+    #(STOP_WAIT);
+    core_stopped = 1'b0;
+    repeat (40) @(posedge core_clk);
+    check(m_axis_tvalid === 1'b0 && beats_expect == 0, "LLR beats from a window cut off by a core reset");
+    leave_test_mode();
+
+    // FABRIC RESET WITH FABRIC_CLK STOPPED
+    // Gains differ from the defaults and a transfer is in flight.
+    write_case_gains();
+    ahb_write(GAIN_B_ADDRESS, case_gain_a);
+    stop_fabric_clock();
+    fabric_rst_n = 1'b0;
+    #(STOP_WAIT);
+    check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
+          "ahb_hreadyout not high or ahb_hresp not OKAY with fabric_rst_n asserted and fabric_clk stopped");
+    fabric_stopped = 1'b0;
+    repeat (4) @(posedge fabric_clk);
+    #(FABRIC_SKEW / 2.0);
+    fabric_rst_n = 1'b1;
+    check_gains_after_reset(1'b1, DEFAULT_GAIN, DEFAULT_GAIN, "a fabric reset with fabric_clk stopped");
+    write_case_gains();
+
+    // CORE RESET WITH CORE_CLK STOPPED
+    // The clock stops while the last beat of the first segment waits for the
+    // sink, and the input is ready.
+    sink_ready_permille = 900;
+    stream_range(0, event_index);
+    check(beats_expect > 0 && beats_expect < DATA_LEN - 1,
+          $sformatf("%0d beats before the core reset, so it did not fall in the first readout", beats_expect));
+    wait (beats_expect == DATA_LEN - 1);
+    sink_hold = 1'b1;
+    repeat (2) @(posedge core_clk);
+    stop_core_clock();
+    check(m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1 && s_axis_tready === 1'b1,
+          "the last beat of the segment not waiting, or the input not ready, when core_clk stopped");
+    core_rst_n = 1'b0;
+    beat_phase = 1;
+    #(STOP_WAIT);
+    check_core_outputs_in_reset("with core_rst_n asserted and core_clk stopped");
+    core_stopped = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #(core_skew / 2.0);
+    core_rst_n = 1'b1;
+    sink_hold = 1'b0;
+    $display("clock_stop: %0d beats before the core reset", beats_expect);
+    wait_gain_transfer("after the core reset with core_clk stopped");
+    expect_read(GAIN_A_ADDRESS, case_gain_a, "GAIN_A after the core reset with core_clk stopped");
+    stream_range(event_index, sample_count);
+    wait_for_beats(1, post_count);
+    check_status(event_index, count_last(1, post_count));
+  endtask
+
   // MAIN
   int watchdog_cycles = 400000;
 
@@ -1654,7 +1871,7 @@ module porrima_tb;
     if (test_name != "jtag") begin
       load_case();
       watchdog_cycles = 12 * sample_count + 120000;
-      if (test_name == "late_reset")
+      if (test_name == "core_reset")
         watchdog_cycles += (RESET_LEAD_LAST - RESET_LEAD_FIRST + 1) * 8000;
     end
     start_up_reset();
@@ -1681,8 +1898,8 @@ module porrima_tb;
       run_queued();
     else if (test_name == "jtag")
       run_jtag();
-    else if (test_name == "late_reset")
-      run_late_reset();
+    else if (test_name == "clock_stop")
+      run_clock_stop();
     else
       report_failure($sformatf("unknown run %s", test_name));
 
