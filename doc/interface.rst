@@ -303,8 +303,9 @@ Requests that meet
        defaults; the status copy is refreshed by the next transfer
    * - core reset in mid-traffic
      - all segments, tables and the readout are cleared; the LLR stream
-       stops at once (``m_axis_tvalid`` low during reset) and the input
-       restarts unlocked
+       stops at once (``m_axis_tvalid``, ``m_axis_tlast`` and
+       ``s_axis_tready`` low from the assertion of ``core_rst_n``, with or
+       without a clock) and the input restarts unlocked
    * - AHB access in the first cycle after a fabric reset ends
      - held with ``ahb_hreadyout`` low until the internal reset ends, then
        performed
