@@ -229,7 +229,7 @@ foreach tap [collect_taps] {
         }
         lassign [lindex $path [expr {[llength $path] / 2}]] column row
         set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_repeater_$repeaters]
-        set repeater_net [odb::dbNet_create $block clock_repeater_$repeaters]
+        set repeater_net [odb::dbNet_create $block clock_repeater_${repeaters}_out]
         $repeater_net setSigType CLOCK
         $iterm disconnect
         $iterm connect $repeater_net
@@ -330,7 +330,7 @@ proc hang {macro net tap_x tap_y buffers} {
     for {set stage 1} {$stage <= $stages} {incr stage} {
         lassign [lindex $path end-[expr {int(round($stage * $steps / double($stages)))}]] column row
         set stage_inst [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_8] ${macro}_clock_stage$stage]
-        set stage_net [odb::dbNet_create $::block ${macro}_clock_stage$stage]
+        set stage_net [odb::dbNet_create $::block ${macro}_clock_$stage]
         $stage_net setSigType CLOCK
         [$stage_inst findITerm X] connect $stage_net
         $load connect $stage_net
