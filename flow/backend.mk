@@ -136,11 +136,14 @@ route-picture: doc/porrima_routed.png doc/porrima_congestion.png
 
 # SIGN-OFF
 # Everything is rebuilt to GDS, then the sign-off command and the own checks
-# run whole. Both always run, and the target fails if either failed.
+# run whole. Both always run, and the target fails if either failed. A
+# release is made with SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
 
