@@ -2,9 +2,12 @@ Design review
 =============
 
 The plan was reviewed twice before design work, each time against the
-requirements alone, by working concrete cases through it. Every fault below
-was shown with a failing case, and the specification was changed before the
-RTL was written. The last column names what keeps the fix in place.
+requirements alone, by working concrete cases through it. Every fault in the
+first two tables was shown with a failing case, and the specification was
+changed before the RTL was written. A third review read the signed-off
+design (its records, constraints, flow and pictures, without running the
+flow), and its faults were fixed on the layout. The last column names what
+keeps each fix in place.
 
 First review
 ------------
@@ -161,3 +164,166 @@ Second review
        phase is held until the internal reset ends, and the access is then
        performed.
      - Bench run ``fabric_reset`` with ``ahb_hready`` driven by the bus.
+   * - S6
+     - A sample at position 0 without a marker must drop the incomplete
+       window and count a framing error. The framing case slipped the marker
+       by 25 symbols and by exactly 36, so a marker that comes after the whole
+       pilot block was never run, and the bench compared the counts only at
+       the end of the stream.
+     - medium
+     - The framing case adds a missing pilot block with 64 more samples
+       before the next marker, a slip of 100. The case generator asserts a
+       slip of 1 to 35 and one of more than 36. The bench pauses the input
+       after each missing marker and reads the framing error count and the
+       lock state.
+     - Bench run ``framing``: samples 3012 (slip 25), 5989 (slip 36) and
+       8977 (slip 100) each count an error and unlock, and the windows from
+       samples 1536, 4513 and 7501 are dropped.
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - The floorplan derived the die from each synthesis, so the outline
+       moved after the RTL freeze (4413.12 x 979.02 um at the freeze,
+       4416.48 x 982.80 um at the signed-off final, 0.46% over the frozen
+       area), and the physical plan still gave an older one.
+     - medium
+     - Die and core are fixed numbers taken from the freeze record. The
+       floorplan check fails on any other outline, and the own
+       utilization check measures against it.
+     - CI floorplan check (seen failing on the 4416.48 x 982.80 um final);
+       sign-off goals ``die_area_um2`` and ``die_aspect``; runs record
+       *Closure at the fixed outline*.
+   * - C2
+     - No clock transition limit was set, and the clock pins of the bank 1
+       table macros saw 296 ps at the slow corner, behind a buffer whose
+       1,300 um wire ran round the table rows.
+     - medium
+     - ``set_max_transition -clock_path 0.200`` in every mode. Each macro
+       branch is a chain of buffers at most 400 um apart along a path
+       round the macros, ending 14 um in front of the pins, and long tree
+       wires that run round the table rows get a repeater.
+     - Own clock-slew check at three corners and three modes (fails over
+       the limit or without one); sign-off electrical; macro pin slews and
+       leads in the runs record *Closure at the fixed outline*.
+   * - C3
+     - The records gave WNS only, so nobody could see what limits the
+       block.
+     - low
+     - The three worst setup paths at the slow corner and hold paths at
+       the fast corner of each mode are recorded with depth, shares and
+       cause.
+     - Runs record *Whole sign-off at the fixed outline*.
+   * - C4
+     - A flip-flop that loses its asynchronous reset is reloaded from reset
+       state at the next clock edge, so the loss shows only when a reset is
+       asserted with its clock stopped and the outputs are read before an
+       edge. No run asserted a reset with its clock stopped, and the mutants
+       check left eight survivors, three of them lost resets.
+     - medium
+     - Bench run ``clock_stop`` stops TCK, ``core_clk`` and ``fabric_clk``
+       in turn, asserts the reset of that domain alone and reads ``tdo``,
+       ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``ahb_hreadyout`` and ``ahb_hresp`` before any edge. It then restarts
+       the clock, releases the reset and checks IDCODE, SCAN_MODE, the gains,
+       the beats against the model and the status registers. The core reset
+       is also applied in test mode, where the synchronizer is bypassed and
+       the release falls while the clock is stopped. The late core resets
+       moved into ``core_reset`` to keep the bench at twelve runs. The
+       survivors:
+
+       - 29, ``rtl/metric_lane.sv`` line 26, ``u_lane_11.offset_q`` never
+         reset. No test can show it. The lane clock runs only while a symbol
+         is in the lane, and its first edge loads the register before the
+         difference stage uses it. An older value reaches only metric
+         registers outside the cycles that ``metric_valid`` marks.
+       - 30, ``rtl/sample_in.sv`` line 51, bank select of the write mask
+         stuck at bank 0. No test can show it. It moves only the leading
+         pilot words (0 to 17) of a block written after lock or a framing
+         restart into macro 0 of bank 0. Pilot words are never read from a
+         window, because the pilot sums take the write data, and a read
+         always has the port.
+       - 90, ``rtl/sync_2ff.sv`` line 14, ``u_gain_req_sync.first_stage``
+         never reset. No test can show it. The core domain reset holds the
+         second stage for two edges after the release, and the first stage
+         reloads ``gain_req`` in the first of them. In test mode a stale
+         first stage makes the core take the held gain words one cycle
+         early, and the resend that follows carries the same words long
+         before the next segment start.
+       - 94, ``rtl/noise_estimator.sv`` line 54, BIST clear of the symbol
+         count lost. No test can show it. The count is read only with a
+         decision, no decision comes between a BIST clear and the next seed
+         load, and the seed load clears the count.
+       - 96, ``rtl/sram_window.sv`` line 52, capture register of bank 1
+         macro 0 loaded in every cycle. No test can show it. The macro output
+         changes only at an edge that samples a read, and the window never
+         reads while it writes, so the register loads the value it already
+         holds. The proof cannot see this because it cuts the macro out.
+       - 98, ``rtl/mbist.sv`` line 151, ``table_men`` inverted. No test can
+         show it with fault-free macros. March C- then never enables the
+         table macros and never compares a read, so a defect would go
+         unreported. The memory models have no defect, and the tables are
+         rewritten before any readout.
+       - 107, ``rtl/pair_table.sv`` line 138, idle ignores the pending table
+         write. No port can show it. BIST leaves its wait one cycle earlier,
+         so the last table write falls in the cycle before ``A_BIST_EN``
+         rises. The wrapper assertion reports that, but mutants are
+         simulated without assertions, the macro model accepts the access
+         and March C- overwrites the word.
+       - 111, ``rtl/sample_in.sv`` line 220, ``pilot_valid`` never reset.
+         Caught by ``clock_stop``: in test mode the clock stops one edge
+         after the last trailing pilot of a window, and the kept
+         ``pilot_valid`` later seeds the next window of that bank with stale
+         pilots, so its beats differ from the model.
+     - Bench run ``clock_stop``; mutants check 28 of 30 and 15 of 20 in
+       control logic (14 of 20 before).
+   * - C5
+     - The kit's extra DRC rules had not run on the final that was signed
+       off.
+     - medium
+     - Whole runs include them again.
+     - Runs record *Whole sign-off at the fixed outline*.
+   * - C6
+     - The sixth case of the second review (a missing pilot marker) had no
+       row, and a slip of more than 36 symbols was never run.
+     - low
+     - Row S6 above.
+     - Bench run ``framing``.
+   * - C7
+     - The physical plan gave run 03's cells, die and chains, and sized the
+       grid on 110 mA per rail where sign-off measured 173.4 mW (181 mA per
+       rail at 1.25 times).
+     - low
+     - Every figure is brought to the final with the run that made it, and
+       the grid is sized again at 1.25 times the measured power.
+     - Physical plan, *Power grid*; sign-off ir.
+   * - C8
+     - Metal fill covered TopMetal2 over the whole block, so the abstract
+       obstructed the layer that the chip's supply straps must use, while
+       the physical plan said nothing was drawn there.
+     - high
+     - TopMetal2 fill keeps 5 um clear of two 30 um bands for the chip's
+       straps, and the abstract leaves them free. The kit's TopMetal2
+       density rule is still met.
+     - Sign-off drc with the density rules; own TopMetal spacing check,
+       which now reads fill too; ``views/porrima.lef``.
+   * - C9
+     - The flow timed every routed corner on the typical extraction, while
+       sign-off scales it by 1.12 and 0.88, and fill came after the last
+       repair. The flow read +0.59 ns of setup where sign-off read
+       +0.07 ns, and two slews and one load broke their limits.
+     - high
+     - Fill comes before the ECO stage, and routed stages extract as
+       sign-off does. The ECO repairs below 0.1 ns of setup or 0.07 ns of
+       hold.
+     - Runs record *Closure at the fixed outline*.

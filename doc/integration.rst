@@ -1,91 +1,396 @@
 Porrima-JMD integration notes
 =============================
 
-``porrima`` is delivered as one hard block for the receiver's top level. It
-sits between the digital front end (north) and the LDPC decoder (south), and
-is fed from the chip's TopMetal2 power straps. These notes list what the
-integrator receives and what the block expects around it. Ports and
-registers are specified in `Porrima-JMD interface`, and the outline, pins
-and grid in `Porrima-JMD physical plan`.
+``porrima`` is one hard block for the receiver's top level. It sits between
+the digital front end (north) and the LDPC decoder (south), takes its supply
+from the chip's TopMetal2 straps through five TopMetal1 taps per rail, and
+runs on three asynchronous clocks. These notes give what the chip team
+receives and what the block expects from the top. Ports and registers are
+specified in `Porrima-JMD interface`, and the outline, pins and grid in
+`Porrima-JMD physical plan`.
 
-Hand-off views
---------------
+Figures marked *final* were measured on the final of the runs record
+*Whole sign-off at the fixed outline* and move with every new final. The committed views
+always hold the figures of the last ``make views-commit``.
 
-``make gds views`` builds every view from the committed sources. The figures of
-the release are in the README's results table, with the commit they come
-from.
+Views
+-----
+
+``make views`` builds every view from the final database and
+``make gds`` the layout. The views that the top reads are committed under
+``views/`` by ``make views-commit``, which copies them from ``build/views/``.
+Each committed view starts with a comment line saying that it is generated,
+and carries no date, host or build path, so a later build of the same final
+gives the same files. The sign-off compares the committed views with the
+built ones (Liberty within 1%). The layout, the netlists and the parasitics
+stay in the build.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - made from
+     - content
+   * - abstract
+     - ``views/porrima.lef``
+     - outline, pins, supply taps, Metal1 to TopMetal1 obstructed over the
+       whole block, and TopMetal2 obstructed outside the strap bands
+   * - timing abstracts
+     - ``views/porrima_slow.lib``, ``porrima_typ.lib``, ``porrima_fast.lib``
+     - functional mode, one session per corner, written without the SDC's
+       driving cells so that no arc counts a port driver
+   * - constraints
+     - ``views/porrima_func.sdc``, ``porrima_shift.sdc``,
+       ``porrima_mbist.sdc``
+     - each mode's constraints as the final database writes them, with
+       propagated clocks and the port budgets' reference pins, sourcing
+       nothing
+   * - spare-cell map
+     - ``views/spare_map.csv``
+     - tile, instance, master and location of every spare cell, under a
+       first line that is a comment starting with ``#``
+   * - scan chains
+     - ``views/porrima_scan.txt``
+     - chains, flop order, scan enable and test-mode set-up (see Test)
    * - layout
      - ``build/final/porrima.gds``
-     - the filled final database, with the kit's cells and macros merged and
-       active fill added
-   * - abstract
-     - ``build/views/porrima.lef``
-     - the final database: outline, pins, obstructions per layer
-   * - timing abstract
-     - ``build/views/porrima_slow.lib``, ``porrima_typ.lib`` and
-       ``porrima_fast.lib``
-     - one session per corner, from an SDC without driving cells, so that a
-       fast view never carries slow clock-to-output delays
-   * - netlist
-     - ``build/views/porrima.v`` (and ``porrima_supplies.v`` with supply
-       pins)
-     - the final database, with spare and physical cells
+     - the filled final with the kit's cells and macros merged and active
+       fill added
+   * - netlists
+     - ``build/views/porrima.v``, ``build/views/porrima_supplies.v``
+     - the final database without decap and filler cells, and with every
+       cell and supply pin
    * - parasitics
      - ``build/views/porrima.spef``
-     - extraction of the filled layout with the platform's rules
-   * - constraints
-     - ``build/views/porrima.sdc``, and ``constraints/`` per mode
-     - the functional constraints as the final database reads them
-   * - spare-cell map
-     - ``build/views/spare_map.csv``
-     - tile, instance, master and location of every spare cell
+     - extraction of the filled layout
+   * - release record
+     - ``build/views/SHA256SUMS``
+     - SHA-256 and size in bytes of the layout, both netlists and the
+       parasitics
 
-Placement at the top
---------------------
+The timing corners are those of the sign-off.
 
-- The block is placed in R0 or MY only, so that the sample pins stay on the
-  north edge and the LLR pins on the south edge.
-- Signals of the block use Metal1 to Metal5. The top may route over the
-  block on TopMetal2 only, and must not route Metal1 to Metal5 across it.
-- Supply enters at five TopMetal1 taps per rail, near 1/10, 3/10, 5/10,
-  7/10 and 9/10 of the width. The top's TopMetal2 straps must land on all
-  ten taps, since the block's drop was judged with current entering there
-  only. The static drop inside the block is taken from the IR budget of 2%
-  of the supply at 1.25 times the full-rate power, so the top must keep its
-  own share of the drop out of that budget.
-- Wide TopMetal2 straps over the block keep 5 um apart where one is wider
-  than 5 um and they run side by side for more than 50 um.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - view
+     - standard cells
+     - macros
+   * - ``porrima_slow.lib``
+     - slow, 1.08 V, 125 C
+     - slow, 1.08 V, 125 C
+   * - ``porrima_typ.lib``
+     - typical, 1.20 V, 25 C
+     - typical, 1.20 V, 25 C
+   * - ``porrima_fast.lib``
+     - fast, 1.32 V, -40 C
+     - fast, 1.32 V, -55 C
 
-- ``core_clk`` (120 MHz), ``fabric_clk`` (75 MHz) and ``tck`` (20 MHz) are
-  asynchronous to each other. The block synchronizes every crossing
-  internally, so the top needs no clock relation between them.
-- The port budgets count from the mean clock arrival at the block's port
-  registers. The top's own clock tree must deliver ``core_clk`` to the
-  block's clock pin with the latency that the timing abstract assumes.
-- Each reset is asserted asynchronously and released inside the block. The
-  minimum low times are 4 cycles of the domain's clock for ``core_rst_n``
-  and ``fabric_rst_n``, and 1 TCK cycle for ``trst_n``.
+Placement and routing at the top
+--------------------------------
+
+- The outline is 4413.12 x 979.02 um, fixed at the RTL freeze. The block is
+  placed in R0 or MY, so that the sample pins stay on the north edge and
+  the LLR pins on the south edge.
+- The block uses Metal1 to TopMetal1. Signals run on Metal2 to Metal5, and
+  the grid on Metal1 (rails), Metal5 and TopMetal1. The top must not route
+  on Metal1 to TopMetal1 over the block.
+- TopMetal2 is the only layer left for the top over the block. The block
+  draws no wires there, only metal fill, which meets the kit's TopMetal2
+  density rule inside the block. The fill keeps 5 um clear of two bands of
+  30 um for the top's supply straps, which run along the long axis and may
+  be up to 30 um wide anywhere inside a band. The bands span y = 311.31 to
+  341.31 um and y = 637.71 to 667.71 um, and the abstract obstructs
+  TopMetal2 everywhere else. The straps land on the TopMetal1 taps by
+  TopVia2, which the top draws.
+- TopMetal2 lines over the block keep 5 um apart wherever one of them is
+  wider than 5 um and they run side by side for more than 50 um (the kit's
+  TM2.bR).
+
+Power
+-----
+
+The top's TopMetal2 straps must land on all ten taps, because the block's
+drop was analysed with the current entering there only. Each tap is a
+TopMetal1 strap 4 um wide across the core (positions from the abstract,
+*final*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tap centres, x (um)
+     - y span (um)
+   * - ``VDD``
+     - 444.78, 1351.98, 2183.58, 3090.78, 3997.98
+     - 14.49 to 971.18
+   * - ``VSS``
+     - 482.58, 1314.18, 2221.38, 3052.98, 3960.18
+     - 10.71 to 958.68 (the third to 940.03)
+
+The sign-off power at 1.2 V with the full-rate workload is 173.4 mW, of
+which the twelve macros take 109.0 mW and the clock network 14.1 mW
+(sign-off, power, *final*). Each rail therefore carries 144.5 mA. The share
+of each tap is the current of the vias under it in the sign-off's drop
+analysis. The three middle taps carry more, since the table macros lie
+between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap (west to east)
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - source
+   * - ``VDD`` current (mA)
+     - 16.7
+     - 31.2
+     - 34.8
+     - 38.6
+     - 23.1
+     - sign-off, ir, *final*
+   * - ``VSS`` current (mA)
+     - 16.9
+     - 32.1
+     - 33.3
+     - 38.1
+     - 24.0
+     - sign-off, ir, *final*
+
+The worst static drop inside the block is 4.57 mV (0.38% of 1.2 V) with
+the taps held at the supply (sign-off, ir, *final*). The specification's
+budget of 1.6% per rail at the sign-off power covers the drop inside the
+block only, from the taps. The top's drop up to the taps comes on top of
+it.
+
+Clocks
+------
+
+``core_clk`` (120 MHz), ``fabric_clk`` (75 MHz) and ``tck`` (20 MHz) are
+asynchronous to each other, and every crossing is synchronized inside the
+block. The top needs no relation between them.
+
+Each timing abstract gives the latency from the clock pin to the earliest
+and the latest sink of the block (``min_clock_tree_path`` and
+``max_clock_tree_path``). The figures below are the rising edge at zero
+input transition. They rise by about 0.055 ns at 0.1 ns input transition
+(0.04 ns at the fast corner). The earliest ``core_clk`` sinks are the
+SRAM clock pins, which are clocked ahead of the registers on purpose
+(`Porrima-JMD physical plan`, *Clocking of the macros*). The mean is the
+mean clock arrival that the port budgets count from, taken on the final
+database at the same corner, at zero input transition and with no derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest (ns)
+     - latest (ns)
+     - register mean (ns)
+   * - ``core_clk``
+     - slow
+     - 0.969
+     - 1.764
+     - 1.614
+   * - ``core_clk``
+     - typ
+     - 0.613
+     - 1.149
+     - 1.028
+   * - ``core_clk``
+     - fast
+     - 0.417
+     - 0.794
+     - 0.694
+   * - ``fabric_clk``
+     - slow
+     - 0.758
+     - 0.774
+     - 0.767
+   * - ``fabric_clk``
+     - typ
+     - 0.472
+     - 0.482
+     - 0.477
+   * - ``fabric_clk``
+     - fast
+     - 0.309
+     - 0.316
+     - 0.312
+   * - ``tck``
+     - slow
+     - 0.919
+     - 0.925
+     - 0.923
+   * - ``tck``
+     - typ
+     - 0.604
+     - 0.612
+     - 0.609
+   * - ``tck``
+     - fast
+     - 0.425
+     - 0.434
+     - 0.430
+
+Source: timing abstracts (earliest, latest) and the final database (mean),
+*final*.
+
+The port budgets below count from the mean clock arrival at the block's
+registers, which the committed SDC names as the reference pin of each port
+delay. The top's clock tree must therefore deliver each clock to the
+block's pin earlier than to the top's own interface registers by the
+register mean of that clock at the corner being timed (1.614 ns for
+``core_clk`` at the slow corner). Any skew left between the top's interface
+registers and that mean is taken from the port budgets.
+
+Port timing
+-----------
+
+Every budget below is the top's share of the period, counted from the mean
+clock arrival at the block's registers, and every minimum delay is 0. The
+constraints drive every input with an ``sg13g2_buf_4`` and load every
+output with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - inputs
+     - input delay (max)
+     - outputs
+     - output delay (max)
+   * - sample stream
+     - ``core_clk``
+     - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``
+     - 3.3 ns
+     - ``s_axis_tready``
+     - 3.3 ns
+   * - LLR stream
+     - ``core_clk``
+     - ``m_axis_tready``
+     - 3.75 ns
+     - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - 3.75 ns
+   * - AHB
+     - ``fabric_clk`` (``core_clk`` in shift)
+     - ``ahb_*`` inputs
+     - 6.0 ns
+     - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - 6.0 ns
+   * - scan
+     - ``core_clk``
+     - ``scan_en``, ``scan_in``
+     - 40% of the period (16 ns in shift)
+     - ``scan_out``
+     - 40% of the period (16 ns in shift)
+   * - JTAG
+     - ``tck``
+     - ``tms``, ``tdi`` (falling edge)
+     - 12.5 ns
+     - ``tdo``
+     - 12.5 ns
+
+Source: the port constraints.
+
+The resets are asynchronous. Inside the block each is bounded by one
+period of its domain from the port, with no hold check, so the top needs no
+timing on them beyond the low times below (`Porrima-JMD specification`,
+*Clocks, resets and modes*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles (33.3 ns)
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` cycles (53.3 ns)
+   * - ``trst_n``
+     - 1 ``tck`` cycle (50 ns), or 5 ``tck`` cycles with ``tms`` high in
+       place of it
 
 Test
 ----
 
-- Scan: six chains balanced to one flop, ``scan_in[5:0]`` to
-  ``scan_out[5:0]``, shifted at 25 MHz on ``core_clk`` with ``scan_en``
-  high. Test mode is set first through the TAP (instruction SCAN_MODE, data
-  1) and stays set for the whole test. The chain lengths are in the stitch
-  report of the flow.
-- Memory BIST: instruction MBIST_CTRL with a 0 then a 1 starts March C- on
-  all twelve macros, and MBIST_STATUS reads done and one fail bit per macro.
-  The function must be idle (no traffic expected) while BIST runs.
-- The TAP's IDCODE manufacturer field is 0 and must be set at chip level if
-  the chip's boundary-scan chain needs it.
+The block is full scan with six chains balanced to one flop (one chain of
+1,129 flops and five of 1,128 in the *final*), shifted at 25 MHz on the rising
+edge of ``core_clk`` with ``scan_en`` high. Test mode is the TAP's
+SCAN_MODE register. It is set through the TAP before the test and holds for
+the whole test.
+
+1. Hold ``trst_n`` high and load instruction SCAN_MODE (``0010``, shifted
+   in from the least significant bit).
+2. Shift 1 into its one-bit data register and pass Update-DR.
+3. Leave the TAP in Run-Test/Idle with ``tck`` stopped. Test-Logic-Reset or
+   a low ``trst_n`` clears SCAN_MODE.
+
+In test mode the fabric registers run on ``core_clk`` through the fabric
+clock mux, and ``core_rst_n`` and ``fabric_rst_n`` bypass their
+synchronizers and clear their domains directly. Both resets must be held
+high during shift and capture, since a low level clears the domain at once. The
+sixteen lane clock gates (``sg13g2_slgcp_1``) take their test enable from
+``scan_en`` through the scan enable tree, so they pass the clock in shift
+and follow their functional enable in capture.
+
+``make views`` traces the chains on the final database and writes
+``porrima_scan.txt``. The script fails, and no description is written, if a
+chain cannot be traced from ``scan_out`` back to ``scan_in``, if a scan flop
+other than a spare is in no chain or in two, if a scan flop or clock gate
+takes its enable from anything but a non-inverted ``scan_en``, if a chain
+flop is not clocked by ``core_clk`` in test mode, or if SCAN_MODE does not
+drive the clock mux and both reset bypasses. The file has one record a
+line, with fields separated by spaces. Lines starting with ``#`` are
+comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields
+   * - ``design``
+     - block name
+   * - ``chains``
+     - number of chains
+   * - ``scan_clock``
+     - clock port and active edge
+   * - ``scan_enable``
+     - scan enable port and its active level
+   * - ``clock_gate``
+     - gate instance, ``test_enable`` and the port that drives it
+   * - ``test_mode_register``
+     - the TAP register that holds test mode
+   * - ``tap_instruction``
+     - instruction name and code, most significant bit first
+   * - ``tap_data``
+     - instruction name and the data register value to shift in
+   * - ``test_mode_select``
+     - mux instance and the port that it selects in test mode
+   * - ``hold``
+     - port and the level it keeps for the whole test
+   * - ``spare_flops``
+     - number of spare scan flops, with every input tied low and in no chain
+   * - ``chain``
+     - chain index, scan input, scan output, length
+   * - ``flop``
+     - chain index, position from the scan input (0 first) and instance,
+       then ``inverted`` where the path from the previous flop or the scan
+       input inverts
+   * - ``end``
+     - chain index, then ``inverted`` where the path to the scan output
+       inverts
+
+Instance names are those of the netlist, where names with brackets or
+dollar signs are written as escaped identifiers. No chain has an inverting
+link (*final*).
+
+Memory BIST is started with instruction MBIST_CTRL (a 0, then a 1), and
+MBIST_STATUS reads done and one fail bit per macro. The function must be
+idle while BIST runs. The TAP's IDCODE manufacturer field is 0 and must be
+set at chip level if the chip's boundary-scan chain needs it.

@@ -5,9 +5,9 @@ Porrima-JMD physical plan
 with the six window macros in a row along the north edge, the demodulator
 band under them, and the six table macros in two rows back to back in the
 south half. Samples enter from the north, LLRs leave to the south, and AHB,
-JTAG and scan sit on the west edge. The figures below are those of the
-synthesis of run 03 (62,429 cells); the floorplan script derives them again
-from every new synthesis.
+JTAG and scan sit on the west edge. The outline was fixed at the RTL freeze
+(runs record *RTL freeze*). The other figures are those of the final of the
+runs record *Closure at the fixed outline* (62,708 synthesized cells).
 
 .. figure:: porrima_placed.png
 
@@ -17,29 +17,30 @@ from every new synthesis.
 Outline
 -------
 
-The core holds the synthesized cells and the macros at 52% utilization.
-The die is 4.5 times as wide as it is high, with a margin of 10.08 um (21
-sites) on the short edges and 11.34 um (3 rows) on the long ones, and the
-core is rounded to whole sites and rows.
+At the RTL freeze the core was sized to hold the synthesized cells
+(862,847 um2) and the macros at 52% utilization. The die is 4.5 times as
+wide as it is high, with a margin of 10.08 um (21 sites) on the short edges
+and 11.34 um (3 rows) on the long ones, and the core is a whole number of
+sites (9,152) and rows (253). The floorplan script places exactly this
+outline, and the floorplan check fails on any other.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - synthesized cell area
-     - 846,510 um2
+   * - synthesized cell area (final netlist)
+     - 865,986 um2
    * - macro area (6 x 70,852 plus 6 x 150,103)
      - 1,325,714 um2
-   * - core area at 52%
-     - 4,177,354 um2
    * - core
-     - 4376.64 x 952.56 um
+     - 4392.96 x 956.34 um (4,201,163 um2)
    * - die
-     - 4396.80 x 975.24 um (aspect 4.508)
-
-After scan, the scan enable tree and setup repair the placed utilization is
-55.3%.
+     - 4413.12 x 979.02 um (4,320,533 um2, aspect 4.508)
+   * - utilization at synthesis
+     - 52.2%
+   * - utilization of the final, fill and decap left out
+     - 56.5% (own utilization check)
 
 Rows and bands
 --------------
@@ -60,7 +61,7 @@ the outline leaves once the macro rows, halos and strip are taken off.
      - 10 um
      -
    * - demodulator band
-     - 370.62 um
+     - 374.40 um
      - window capture registers, sample input, pilot estimator, the lanes on
        both sides of the search and the trackers
    * - halo
@@ -78,8 +79,8 @@ the outline leaves once the macro rows, halos and strip are taken off.
 
 Along the long axis, the window row has a 50 um gap at the die's centre for
 the sample pins, and the other six gaps (the two ends included) share what
-is left, 124.63 um each. The table macros sit 60 um apart and the rows are
-centred (2,473 um long), which leaves 951 um at each end. The west end holds
+is left, 127.35 um each. The table macros sit 60 um apart and the rows are
+centred (2,473 um long), which leaves 960 um at each end. The west end holds
 the AHB slave, the TAP and the BIST controller, and the east end the noise
 estimator and the LLR readout.
 
@@ -126,7 +127,8 @@ Pins
      - five taps per rail
 
 Signals are routed on Metal2 to Metal5, and the grid uses Metal1, Metal5
-and TopMetal1. Nothing is drawn on TopMetal2.
+and TopMetal1. TopMetal2 carries only metal fill, which keeps two bands free
+for the chip's supply straps (see *Power grid*).
 
 Scan
 ----
@@ -137,8 +139,8 @@ clocked by ``tck`` is swapped for its scan twin (``sg13g2_dfrbp*`` to
 output until stitching. The 75 TAP flops stay plain, since the TAP holds the
 test mode.
 
-After global placement the 6,363 scan flops are cut into six chains of
-1,060 or 1,061 flops. The flops are sorted by height and cut into six bands
+After global placement the 6,769 scan flops are cut into six chains of
+1,128 or 1,129 flops. The flops are sorted by height and cut into six bands
 of equal count. Each chain runs east through the upper half of its band and
 back west through the lower half, in 20 um columns, so both of its ends lie
 near the scan pins on the west edge. A synchronizer's first stage is always
@@ -241,14 +243,38 @@ Clocking of the macros
 The macro inputs need 0.85 to 1.05 ns of hold at the slow corner for the
 slews of this design (the Liberty tables reach 1.38 ns at the slowest input
 slew), against about 0.4 ns of clock-to-output of a flop. The macro clock
-pins are therefore driven about 0.5 ns ahead of the register leaves, on a
-branch of the core clock tree of their own. The early clock buys that hold
-and, at the same time, gives the macro reads 0.5 ns more. The read into the
-capture register (about 5.3 ns inside the macro) is the longest core path
-after placement, and the macro inputs have several nanoseconds of setup to
-give.
+pins are therefore driven about 0.5 ns ahead of the register leaves. The
+early clock buys that hold and, at the same time, gives the macro reads
+0.5 ns more. The read into the capture register (about 5.3 ns inside the
+macro) is the longest core path after placement, and the macro inputs have
+several nanoseconds of setup to give.
 
-At placement, with ideal clocks, the worst hold slack is -0.64 ns, on macro
+The macro clock pins leave the core clock net while the register tree is
+built. Each macro then gets a branch of its own: a buffer 14 um in front of
+its two clock pins, on the side that they face, and a chain of
+``sg13g2_buf_8`` back to a tap of the register tree, the first of them
+beside the tap. The chain follows a path through the rows round the
+macros, in 10 um squares that keep 12 um clear of every macro, so a branch
+to a bank 1 table macro runs through a gap between the table macros. It has
+at least one buffer every 400 um and enough buffers to bring the pins to
+the lead. Three rounds measure every macro and build again the branches
+that lead by less than 0.42 or more than 0.58 ns.
+
+Every clock pin is held to 200 ps at every corner
+(``set_max_transition -clock_path``). Sign-off allows 150 ps at register
+clock pins at the typical corner, and the slow corner's clock slews are
+about 1.25 times the typical ones. The cells are characterized to 2.5 ns
+and the SRAM clock pins to 0.595 ns. A register tree buffer that lies over
+400 um of path from its driver, and sees more than 0.14 ns at placement,
+gets a repeater halfway (five in the final, all feeding the south strip or
+the west end round the table rows).
+
+The runs record *Closure at the fixed outline* gives each macro's lead and
+pin slew at the slow and fast corners. The leads of the final lie between
+0.40 and 0.65 ns at the slow corner, and every macro clock pin sees about
+60 ps there.
+
+At placement, with ideal clocks, the worst hold slack is -0.62 ns, on macro
 write data. The early macro clock and the hold repair after the clock tree
 close it.
 
@@ -340,7 +366,8 @@ Timing at placement
 -------------------
 
 At the slow corner, with scan flops, 5% derates, uncertainty and ideal
-clocks, after detailed placement with setup repair:
+clocks, after detailed placement with setup repair (the CI flow on the final
+netlist):
 
 .. list-table::
    :header-rows: 1
@@ -350,22 +377,24 @@ clocks, after detailed placement with setup repair:
      - setup TNS
      - hold WNS
    * - ``core_clk``
-     - +0.688 ns
+     - +0.645 ns
      - 0
-     - -0.634 ns
+     - -0.616 ns
    * - ``fabric_clk``
-     - +4.011 ns
+     - +3.754 ns
      - 0
-     - +0.391 ns
+     - +0.425 ns
    * - ``tck``
-     - +11.328 ns
+     - +10.275 ns
      - 0
-     - +0.235 ns
+     - +0.233 ns
 
-In shift, ``core_clk`` has 16.3 ns of setup slack, on the scan enable, and
-the same hold as in func. A global route with 30% of each layer held back
-leaves 111 tracks of overflow on 111 gcell edges, all with free tracks beside
-them.
+The hold misses at placement are those into the macros, which the early
+macro clock and the hold repair behind the tree close. In shift, setup
+keeps over 10 ns after routing. A global route of the placed design with
+30% of each layer held back leaves 817 tracks of overflow, on Metal3 and
+Metal5 in the band, all with free tracks beside them; the routed design
+has no overflow and no router violation.
 
 Flow
 ----

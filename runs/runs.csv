@@ -11,3 +11,7 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 07_rtl_freeze,62496,synthesis,,,,,,862847,52.1,RTL frozen at f6991e3
 08_first_signoff,62708,signoff,0.382,0.0,0.075,,0,1047680,56.2,whole sign-off: crossings entry and fabric_rst_n port buffer failed
 09_second_signoff,62708,signoff,0.363,0.0,0.071,,0,1047961,56.2,SIGNOFF PASS; extra DRC rules left out
+10_fixed_outline,62708,signoff (slack electrical clocks),0.074,0.0,0.040,1896,,,,fixed outline and new macro branches; ECO before fill; two slews and one load over
+10_fixed_outline,62708,signoff (slack electrical clocks),0.466,0.0,0.057,1896,,,56.5,fill before the ECO; routed stages extract as sign-off does
+10_fixed_outline,62708,final,0.458,0.0,0.088,1896,0,,56.5,flow's report; ECO repairs hold below 0.07 ns
+11_whole_signoff,62708,signoff,0.731,0.0,0.082,,0,1049240,56.5,whole run with the extra DRC rules; the TopMetal2 spacing fault failed to plant
