@@ -123,14 +123,14 @@ TopMetal1 strap 4 um wide across the core (positions from the abstract,
      - y span (um)
    * - ``VDD``
      - 444.78, 1351.98, 2183.58, 3090.78, 3997.98
-     - 14.49 to 971.18
+     - 14.49 to 967.40 (the third to 962.71)
    * - ``VSS``
      - 482.58, 1314.18, 2221.38, 3052.98, 3960.18
-     - 10.71 to 958.68 (the third to 940.03)
+     - 10.71 to 954.90 (the third to 940.03)
 
-The sign-off power at 1.2 V with the full-rate workload is 173.4 mW, of
-which the twelve macros take 109.0 mW and the clock network 14.1 mW
-(sign-off, power, *final*). Each rail therefore carries 144.5 mA. The share
+The sign-off power at 1.2 V with the full-rate workload is 171.7 mW, of
+which the twelve macros take 109.0 mW and the clock network 12.5 mW
+(sign-off, power, *final*). Each rail therefore carries 143.1 mA. The share
 of each tap is the current of the vias under it in the sign-off's drop
 analysis. The three middle taps carry more, since the table macros lie
 between them.
@@ -146,21 +146,21 @@ between them.
      - 5
      - source
    * - ``VDD`` current (mA)
-     - 16.7
-     - 31.2
-     - 34.8
-     - 38.6
-     - 23.1
+     - 16.5
+     - 32.1
+     - 33.0
+     - 38.8
+     - 22.6
      - sign-off, ir, *final*
    * - ``VSS`` current (mA)
-     - 16.9
-     - 32.1
-     - 33.3
+     - 16.6
+     - 31.9
+     - 33.0
      - 38.1
-     - 24.0
+     - 23.5
      - sign-off, ir, *final*
 
-The worst static drop inside the block is 4.57 mV (0.38% of 1.2 V) with
+The worst static drop inside the block is 4.14 mV (0.34% of 1.2 V) with
 the taps held at the supply (sign-off, ir, *final*). The specification's
 budget of 1.6% per rail at the sign-off power covers the drop inside the
 block only, from the taps. The top's drop up to the taps comes on top of
@@ -389,6 +389,10 @@ comments.
 Instance names are those of the netlist, where names with brackets or
 dollar signs are written as escaped identifiers. No chain has an inverting
 link (*final*).
+
+Stuck-at fault coverage has not been measured: no ATPG on the machine that
+builds the block completed at this size from the flow (README, *Status*).
+The chip's ATPG reads ``porrima_scan.txt`` and the final netlist.
 
 Memory BIST is started with instruction MBIST_CTRL (a 0, then a 1), and
 MBIST_STATUS reads done and one fail bit per macro. The function must be

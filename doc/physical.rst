@@ -179,48 +179,55 @@ Power grid
      - 4.0 um
      - 75.6 um
 
-Each rail takes 110 mA (about 130 mW of full-rate traffic with every macro
-accessed every cycle) and may drop 1.6% of 1.2 V, which is 19.2 mV. Supply
-enters at five TopMetal1 taps per rail, the straps nearest 1/10, 3/10, 5/10,
-7/10 and 9/10 of the core width, so no point of the core lies more than
-L = 437.7 um from a tap along x. The spread along x rests on Metal5.
+Sign-off measures 171.7 mW at 1.2 V with the full-rate workload and every
+macro active (whole run of the runs record *Whole sign-off at the fixed
+outline*), which is 143.1 mA per rail. The grid is sized at 1.25 times that,
+178.8 mA per rail, where each rail may drop 2% of 1.2 V, which is 24 mV.
+Supply enters at five TopMetal1 taps per rail, the straps nearest 1/10,
+3/10, 5/10, 7/10 and 9/10 of the core width, so no point of the core lies
+more than L = 439.3 um from a tap along x. The spread along x rests on
+Metal5.
 
-With the current spread evenly over the core, J = 110 mA / (4376.64 x
-952.56 um) = 2.64e-8 A/um2. A Metal5 strap of width w at pitch p carries J x
+With the current spread evenly over the core, J = 178.8 mA / (4392.96 x
+956.34 um) = 4.26e-8 A/um2. A Metal5 strap of width w at pitch p carries J x
 p per um of length and, fed at one end, drops
 
    V = (R / w) x J x p x L^2 / 2, with R = 0.103 ohm per square.
 
 The Metal5 straps lie midway between two rails, so that the via stacks from
 TopMetal1 to the rails pass beside them. 1.4 um is the widest strap that
-leaves them room (1.6 um blocks the stacks of both neighbouring rails). We
-give Metal5 half of the budget, 9.6 mV, which allows p up to 51.6 um. The
+leaves them room (1.6 um blocks the stacks of both neighbouring rails). The
 pitch is 45.36 um (12 rows), which keeps both the VDD and the VSS straps
 midway between rails.
 
 .. list-table::
    :header-rows: 1
 
-   * - part of the drop
+   * - part of the drop, at 1.25 times the power
      - current
      - drop
    * - Metal5 spread to the taps
-     - 1.20 uA per um of strap
-     - 8.4 mV
+     - 1.93 uA per um of strap
+     - 13.7 mV
    * - TopVia1 at a tap, 4 cuts of 4 ohm
-     - 1.05 mA per crossing
-     - 1.05 mV
+     - 1.71 mA per crossing
+     - 1.71 mV
    * - stacked vias from TopMetal1 to a rail
-     - 15 uA per crossing
-     - 0.2 mV
+     - 24 uA per crossing
+     - 0.33 mV
    * - Metal1 rails between TopMetal1 straps
-     - 0.2 uA per um
-     - 0.04 mV
+     - 0.33 uA per um
+     - 0.07 mV
    * - total per rail
      -
-     - 9.7 mV (0.81%)
+     - 15.8 mV (1.32%, against 2%)
 
-The other half of the budget covers the denser band and the macros, whose
+Sign-off's own analysis of the final gives 4.14 mV (0.34%) at the measured
+power with the current entering at the ten taps, which is 5.2 mV (0.43%) at
+1.25 times. The estimate above is about three times higher, because it feeds
+every strap from one end and leaves out the Metal5 straps over the macros.
+
+The rest of the budget covers the denser band and the macros, whose
 current enters at their pin band. The table macros take about 9 mA each,
 fed by ten TopMetal1 straps that cross each of them.
 
@@ -235,7 +242,11 @@ and each array span at least two, in either orientation.
 The TopMetal1 straps are 4 um wide, under the 5 um from which the kit's wide
 line spacing (TM2.bR and its TopMetal1 form) applies, and a VDD strap is
 33.8 um from the next VSS strap. The chip's TopMetal2 straps that feed the
-taps are drawn by the integrator.
+taps are drawn by the integrator, along the long axis, in two bands of
+30 um centred at a third and two thirds of the die height (y = 311.31 to
+341.31 um and 637.71 to 667.71 um). TopMetal2 fill keeps 5 um clear of both
+bands, so a strap up to 30 um wide anywhere in a band keeps the kit's TM2.bR
+spacing, and the fill still meets the kit's TopMetal2 density rule.
 
 Clocking of the macros
 ----------------------
