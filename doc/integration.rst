@@ -10,8 +10,9 @@ specified in `Porrima-JMD interface`, and the outline, pins and grid in
 `Porrima-JMD physical plan`.
 
 Figures marked *final* were measured on the final of the runs record
-*Whole sign-off at the fixed outline* and move with every new final. The committed views
-always hold the figures of the last ``make views-commit``.
+*Whole sign-off at the fixed outline*, which release 1.0 rebuilds byte for
+byte (runs record *Release 1.0*), and move with every new final. The
+committed views always hold the figures of the last ``make views-commit``.
 
 Views
 -----

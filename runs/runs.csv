@@ -16,3 +16,4 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 10_fixed_outline,62708,final,0.458,0.0,0.088,1896,0,,56.5,flow's report; ECO repairs hold below 0.07 ns
 11_whole_signoff,62708,signoff,0.731,0.0,0.082,,0,1049240,56.5,whole run with the extra DRC rules; the TopMetal2 spacing fault failed to plant
 11_whole_signoff,62708,signoff,0.731,0.0,0.082,,0,1049240,56.5,second whole run with the extra DRC rules: SIGNOFF PASS
+12_release,62708,release,0.731,0.0,0.082,,0,1049240,56.5,make signoff --release from a clean clone at c8e78d6: SIGNOFF PASS, GDS identical
