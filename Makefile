@@ -10,7 +10,10 @@ EQUIV_DIR := $(BUILD)/equivalence
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_INCLUDES := $(wildcard rtl/*.svh)
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SDC := constraints/porrima_func.sdc
+# The layout is closed at the 135 MHz grade, and both grades are signed off
+# on it.
+FLOW_SDC := constraints/porrima_135_func.sdc
+MODES := func shift mbist 135_func 135_shift 135_mbist
 
 include tools/tools.mk
 -include tools/checks_tools.mk checks/checks.mk
@@ -74,9 +77,9 @@ picture: doc/porrima_placed.png
 
 # CHECKS
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
-# unconnected supplies, on the placed design in every mode.
+# unconnected supplies, on the placed design in every mode of both grades.
 check-placed: $(LAYOUT_DIR)/dplace.odb
-	for mode in func shift mbist; do \
+	for mode in $(MODES); do \
 	    CHECK_MODE=$$mode $(PNR) -log $(LAYOUT_DIR)/check_placed_$$mode.log flow/check_placed.tcl || exit 1; \
 	done
 

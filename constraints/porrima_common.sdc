@@ -17,6 +17,14 @@ source /opt/signoff/sdc.tcl
 # characterized to 2.5 ns and the SRAM clock pins to 0.595 ns.
 set_max_transition -clock_path 0.200 [all_clocks]
 
+# DATA TRANSITION
+# Data nets are held to 0.75 ns at every corner, a tenth of the 135 MHz
+# period. The slow Liberty tables are sampled at 0.64 and 1.26 ns of input
+# transition, so a slower edge rests on a coarse interpolation, and it is the
+# edge that coupling delays most. The SRAM inputs allow 0.595 ns in their own
+# views.
+set_max_transition 0.75 [current_design]
+
 # SAMPLE STREAM
 set outside [at_mean_arrival core_clk]
 set sample_inputs [get_ports {s_axis_tdata[*] s_axis_tuser s_axis_tvalid}]

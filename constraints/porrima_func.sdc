@@ -1,33 +1,4 @@
-# CLOCKS
-create_clock -name core_clk -period 8.333 [get_ports core_clk]
-create_clock -name fabric_clk -period 13.333 [get_ports fabric_clk]
-create_clock -name tck -period 50.0 [get_ports tck]
-set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
-set_clock_uncertainty -setup 0.4 [get_clocks fabric_clk]
-set_clock_uncertainty -setup 0.25 [get_clocks tck]
-set_clock_uncertainty -hold 0.05 [get_clocks {core_clk fabric_clk tck}]
+# 120 MHZ GRADE
+set core_period 8.333
 
-# TEST MODE
-# SCAN_MODE is a TAP register that is clear in functional operation. Holding
-# it at 0 selects fabric_clk at the clock mux and the synchronized resets.
-set_case_analysis 0 [get_pins u_tap.scan_mode*/Q]
-# Scan enable is low outside scan shift.
-set_case_analysis 0 [get_ports scan_en]
-
-set fabric_clock fabric_clk
-source constraints/porrima_common.sdc
-
-# CROSSINGS
-# Core and fabric exchange the gains and status through four-phase handshakes
-# with synchronizers. Each path is bounded by the faster period and has no
-# hold check.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk] ;# status handshake
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk] ;# status handshake
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk] ;# gain handshake
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk] ;# gain handshake
-# The BIST start enters the core through a synchronizer, and the BIST status
-# enters the TAP through one.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk] ;# BIST start
-set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk] ;# BIST start
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck] ;# BIST status
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck] ;# BIST status
+source constraints/func_mode.sdc

@@ -79,7 +79,7 @@ gds: $(FINAL_DIR)/porrima.gds
 # Timing views one corner a session, constraints one mode a session, and the
 # scan chains traced on the final database. A failed session removes the
 # LEF, so that the next run starts them all again.
-VIEW_MODES := func shift mbist
+VIEW_MODES := $(MODES)
 COMMITTED_VIEWS := porrima.lef $(foreach corner,$(VIEW_CORNERS),porrima_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),porrima_$(mode).sdc) spare_map.csv porrima_scan.txt
 RELEASE_FILES := $(FINAL_DIR)/porrima.gds $(VIEWS_DIR)/porrima.v $(VIEWS_DIR)/porrima_supplies.v $(VIEWS_DIR)/porrima.spef

@@ -1,0 +1,2 @@
+# Scan shift runs at 25 MHz in both grades.
+source constraints/porrima_shift.sdc
