@@ -16,9 +16,25 @@ foreach master $macro_masters {
     read_liberty $sram/lib/${master}_slow_1p08V_125C.lib
 }
 
+# MACRO CLOCK LEAD
+# The tree will clock the SRAMs about 0.5 ns ahead of the registers, and
+# the pair-table reads meet the 135 MHz period only with that lead. Until
+# the tree is built, the lead is modelled as a latency on the macro clock
+# pins.
+proc model_macro_lead {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend names [$inst getName]/A_CLK [$inst getName]/A_BIST_CLK
+        }
+    }
+    set_clock_latency -0.5 [get_pins $names]
+}
+
 proc read_stage {name} {
     read_db $::build/$name.odb
     read_sdc $::env(SDC)
+    model_macro_lead
     source $::platform/setRC.tcl
 }
 

@@ -269,7 +269,7 @@ proc fewest_buffers {length} {
 # the lead ahead of the register mean, for a given delay per buffer. Taps
 # keep at most 8 loads, the branches that they already feed included.
 proc pick_tap {macro taps delay added} {
-    set target [expr {$::register_mean - $::lead}]
+    set target [expr {$::register_mean - [lead_target $macro]}]
     set best ""
     foreach tap $taps {
         lassign $tap net arrival loads tap_x tap_y
@@ -343,12 +343,28 @@ proc hang {macro net tap_x tap_y buffers} {
     $load connect $net
 }
 
-# The lead is 0.5 ns ahead of the register mean at the slow corner. Up to
-# three rounds measure each macro and rebuild the branches that lead by less
-# than 0.42 or more than 0.58 ns, with the delay per buffer that their own
-# branch showed.
+# The lead is 0.5 ns ahead of the register mean at the slow corner. The
+# pair tables' reads into their capture registers need at least 0.45 ns of
+# it at 135 MHz, and the lead moves by up to 0.07 ns between the tree and the
+# routed layout, so their branches aim at 0.55 ns. Up to three rounds measure
+# each macro and rebuild the branches outside their window, with the delay
+# per buffer that their own branch showed.
+proc is_table {macro} {
+    string match RM_IHPSG13_1P_512x64* [[[ord::get_db_block] findInst $macro] getMaster] getName]
+}
+
+proc lead_target {macro} {
+    expr {[is_table $macro] ? 0.55 : 0.5}
+}
+
+proc lead_accepted {macro lead} {
+    if {[is_table $macro]} {
+        return [expr {$lead >= 0.50 && $lead <= 0.62}]
+    }
+    expr {$lead >= 0.42 && $lead <= 0.58}
+}
+
 set ::clock_tree_built 1
-set lead 0.5
 set register_mean [mean_clock_arrival core_clk slow]
 set taps [collect_taps]
 puts [format "CTS %d buffers in the core clock tree, register mean %.3f ns" [llength $taps] $register_mean]
@@ -395,7 +411,7 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach macro $macros {
         set macro_arrival [pin_latency [get_pins $macro/A_CLK] slow]
         set own_lead [expr {$register_mean - $macro_arrival}]
-        if {abs($own_lead - $lead) <= 0.08} {
+        if {[lead_accepted $macro $own_lead]} {
             continue
         }
         set chain [chain_of $macro]
@@ -405,7 +421,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set delay [expr {($macro_arrival - $tap_arrival) / ([llength $chain] + 1)}]
         dict incr added [$old_net getName] -1
         lassign [pick_tap $macro $taps $delay $added] error net arrival length tap_x tap_y buffers
-        if {$error > abs($own_lead - $lead) - 0.03} {
+        if {$error > abs($own_lead - [lead_target $macro]) - 0.03} {
             dict incr added [$old_net getName]
             continue
         }
