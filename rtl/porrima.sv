@@ -458,7 +458,8 @@ module porrima
     .bist_addr  (bist_addr),
     .bist_data  (bist_data),
     .q_all0     (q_all0[11:6]),
-    .q_all1     (q_all1[11:6])
+    .q_all1     (q_all1[11:6]),
+    .test_enable(scan_en)
   );
 
   noise_estimator u_noise (

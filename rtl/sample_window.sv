@@ -91,11 +91,14 @@ module sample_window (
 
   // READ SELECT
   // The select follows the capture registers, so it loads at the edge after the
-  // read and holds until the next symbol is captured four cycles later.
+  // read and holds until the next symbol is captured four cycles later. Each
+  // macro has its own copy of the select, placed at its capture register,
+  // because one register could not drive the half multiplexers of six macros
+  // across the window row within the tracker loop's cycle.
   logic [5:0] read_macro;
   logic       read_half;
   logic [5:0] select_macro;
-  logic       select_half;
+  logic [5:0] select_half;
 
   always_ff @(posedge clk) begin
     read_macro <= rd_en;
@@ -104,7 +107,7 @@ module sample_window (
     end
     if (read_macro != '0) begin
       select_macro <= read_macro;
-      select_half <= read_half;
+      select_half <= {6{read_half}};
     end
   end
 
@@ -112,7 +115,7 @@ module sample_window (
     sample = '0;
     for (int index = 0; index < 6; index++) begin
       if (select_macro[index]) begin
-        sample = sample | (select_half ? q[index][47:24] : q[index][23:0]);
+        sample = sample | (select_half[index] ? q[index][47:24] : q[index][23:0]);
       end
     end
   end

@@ -15,7 +15,8 @@ module sram_table (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
-  input  logic        bist_data
+  input  logic        bist_data,
+  input  logic        test_enable
 );
 
   logic [63:0] macro_dout;
@@ -43,14 +44,24 @@ module sram_table (
   );
 
   // CAPTURE REGISTER
+  // The capture register is clocked through a gate rather than loaded through
+  // an enable, because the macro's clock-to-output leaves no room for a
+  // multiplexer in front of it at 135 MHz.
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
     read_q <= bist_en ? (bist_men & bist_ren) : (men & ren);
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      q <= macro_dout;
-    end
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    q <= macro_dout;
   end
 
   // BIST COMPARE
