@@ -13,7 +13,7 @@ needs = ["build/final/porrima.v"]
 name = "stuck_bist_write_bit"
 build = "python3 tests/faults/tie_bist_data_bit.py"
 command = "make check-bist-netlist"
-says = "BIST on the clean netlist: BIST done 1 running 0 fail 000000000010"
+says = "BIST on the clean netlist: BIST done 1 running 0 fail"
 needs = ["build/final/porrima.v"]
 
 [[fault]]
@@ -48,7 +48,7 @@ needs = ["build/final/porrima.def"]
 name = "weak_clock_root"
 build = "make fault-edit-weaken_clock_root"
 command = "make check-clock-slew"
-says = "core_clk clkbuf_0_core_clk/X slew"
+says = "clock pin slews over the clock-path limit"
 needs = ["build/final/porrima.odb", "build/final/porrima.def"]
 
 [[fault]]

@@ -1,23 +1,18 @@
-import os
-import re
 import sys
 
-path = sys.argv[1] if len(sys.argv) > 1 else "build/final/porrima.v"
-text = open(path).read()
+from netlist import drivers, fail, read, source, write
 
-# The m_axis_tlast register holds its value until the first beat, so without
-# its reset it stays unknown after reset.
-cell = re.compile(r"^ sg13g2_s?dfrbpq_\d (\\u_llr\.m_axis_tlast\S*)\s+\((.*?)\);", re.M | re.S)
-match = cell.search(text)
-if match is None:
-    sys.exit(f"{path}: no m_axis_tlast register")
-reset = re.search(r"\.RESET_B\(([^()]*)\)", match.group(2))
-if reset is None:
-    sys.exit(f"{path}: {match.group(1)} has no RESET_B")
-start = match.start(2) + reset.start(1)
-end = match.start(2) + reset.end(1)
-text = text[:start] + "1'b1" + text[end:]
-with open(path + ".new", "w") as handle:
-    handle.write(text)
-os.replace(path + ".new", path)
-print(f"{match.group(1)}: RESET_B tied high instead of {reset.group(1).strip()}")
+path = sys.argv[1] if len(sys.argv) > 1 else "build/final/porrima.v"
+port = "m_axis_tlast"
+text, cells = read(path)
+
+# The register behind the m_axis_tlast port holds its value until the first
+# beat, so without its reset it stays unknown after reset.
+register = source(port, drivers(cells))
+if register is None or "RESET_B" not in register.pins:
+    fail(f"{path}: no register with RESET_B drives the port {port}")
+old, start, end = register.pins["RESET_B"]
+if old.startswith("1'b"):
+    fail(f"{path}: the reset of {register.name} is already tied to {old}")
+write(path, text, [(start, end, "1'b1")])
+print(f"FAULT {register.name} ({register.master}) behind {port}: RESET_B tied high instead of {old}")

@@ -1,23 +1,73 @@
 source tests/faults/route_again.tcl
 read_db build/final/porrima.odb
 set block [ord::get_db_block]
-set macro [$block findInst u_window.u_win_b0_m1.u_macro]
-if {$macro eq "NULL"} {
-    error "no macro u_window.u_win_b0_m1.u_macro"
-}
+set clock_pins {A_CLK A_BIST_CLK}
 
 proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The port behind a clock net, through buffers, inverters and clock gates
+proc clock_port {net} {
+    for {set step 0} {$net ne "NULL" && $step < 64} {incr step} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$driver getMTerm] getName] eq "GCLK"} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# MACRO
+# The first memory by name with both clock pins on a clock tree
+set memories {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^RM_IHPSG13_1P_} [[$inst getMaster] getName]]} {
+        dict set memories [$inst getName] $inst
+    }
+}
+set macro ""
+foreach name [lsort [dict keys $memories]] {
+    set inst [dict get $memories $name]
+    set pins [lmap pin $clock_pins {$inst findITerm $pin}]
+    if {"NULL" in $pins || "NULL" in [lmap iterm $pins {$iterm getNet}]} {
+        continue
+    }
+    set port [clock_port [[lindex $pins 0] getNet]]
+    if {$port ne ""} {
+        set macro $inst
+        break
+    }
+}
+if {$macro eq ""} {
+    error "FAULT not planted: no memory whose clock pins lie on a clock tree"
+}
+
+# REGISTER LEAF
 # The macro's clock pins leave their early branch for the register leaf net
-# whose driver is nearest among those at least 500 um away. The long wire
-# makes the pins later than every register on that net.
+# of the same clock port whose driver is nearest among those at least 500 um
+# away. The long wire makes the pins later than every register on that net.
 lassign [centre [[$macro findITerm A_CLK] getBBox]] pin_x pin_y
 set least [expr {500 * [$block getDbUnitsPerMicron]}]
 set best ""
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
+    if {[$net getSigType] ne "CLOCK"} {
         continue
     }
     set driver ""
@@ -30,27 +80,28 @@ foreach net [$block getNets] {
             incr registers
         }
     }
-    if {$driver eq "" || $registers == 0} {
+    if {$driver eq "" || $registers == 0 || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
         continue
     }
     lassign [centre [$driver getBBox]] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance >= $least && ($best eq "" || $distance < [lindex $best 0])} {
+    if {$distance >= $least && ($best eq "" || $distance < [lindex $best 0]) && [clock_port $net] eq $port} {
         set best [list $distance $net $driver]
     }
 }
 if {$best eq ""} {
-    error "no register leaf net 500 um from the macro"
+    error "FAULT not planted: no register leaf net of $port 500 um from [$macro getName]"
 }
 lassign $best distance leaf driver
 
 global_route -start_incremental
-set branch [[$macro findITerm A_CLK] getNet]
-foreach pin {A_CLK A_BIST_CLK} {
+set branches [lsort -unique [lmap pin $clock_pins {[$macro findITerm $pin] getNet}]]
+foreach pin $clock_pins {
     set iterm [$macro findITerm $pin]
     $iterm disconnect
     $iterm connect $leaf
 }
-puts [format "FAULT %s clock pins moved from %s to %s, %.0f um away" [$macro getName] [$branch getName] \
-    [$leaf getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
-route_again [lmap pin {A_CLK A_BIST_CLK} {[$macro findITerm $pin] getBBox}] [list $branch $leaf]
+puts [format "FAULT %s clock pins moved from %s to %s of %s, %.0f um away" [$macro getName] \
+    [join [lmap net $branches {$net getName}] ", "] [$leaf getName] $port \
+    [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+route_again [lmap pin $clock_pins {[$macro findITerm $pin] getBBox}] [concat $branches [list $leaf]]
