@@ -241,13 +241,14 @@ module sample_in
     end
     wr_half <= written.position[0];
     wr_data <= {round_component(in_data[31:16]), round_component(in_data[15:0])};
+    // The pilot sums take their own copy of the write word, because the
+    // window macros' input hold puts delay cells on the write word's net.
+    pilot_data <= {round_component(in_data[31:16]), round_component(in_data[15:0])};
     pilot_index <= written.position[5:0];
     pilot_trailing <= written.trailing;
     pilot_bank <= written.bank;
     window_bank <= written.bank;
   end
-
-  assign pilot_data = wr_data;
 
   // READY ONE CYCLE AHEAD
   // The ready register governs the sample after the one that may be accepted
