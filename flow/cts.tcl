@@ -86,12 +86,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TAPS OF THE REGISTER TREE
-# Every buffer of the core clock tree above the clock gates, with its output
-# net, the slow corner arrival there and its fanout. The macro branches
-# themselves are left out.
-proc collect_taps {} {
-    set taps {}
-    set queue [list [[$::block findBTerm core_clk] getNet]]
+# The clock port and every buffer of the core clock tree above the clock
+# gates, with its output net, the slow corner arrival there and its fanout.
+# The macro branches themselves are left out. The port lets the longest
+# branches, to the far pair tables, start ahead of the tree's root buffer.
+proc collect_taps {{clock core_clk}} {
+    set timed [expr {$clock eq "core_clk"}]
+    set port [$::block findBTerm $clock]
+    set port_loads 0
+    foreach load [[$port getNet] getITerms] {
+        incr port_loads [$load isInputSignal]
+    }
+    set arrival [expr {$timed ? [pin_latency [get_ports $clock] slow] : 0.0}]
+    set taps [list [list [$port getNet] $arrival $port_loads {*}[centre [$port getBBox]]]]
+    set queue [list [$port getNet]]
     while {[llength $queue]} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
@@ -108,7 +116,7 @@ proc collect_taps {} {
             foreach load [$next getITerms] {
                 incr loads [$load isInputSignal]
             }
-            set arrival [pin_latency [get_pins [$inst getName]/X] slow]
+            set arrival [expr {$timed ? [pin_latency [get_pins [$inst getName]/X] slow] : 0.0}]
             lappend taps [list $next $arrival $loads {*}[centre [$inst getBBox]]]
             lappend queue $next
         }
@@ -179,11 +187,29 @@ proc fill_distances {field start} {
     }
 }
 
-# The squares from a tap back to the branch end, one per step
+# The squares from a tap back to the branch end, one per step. A tap that
+# stands on a blocked square starts from the nearest free one.
 proc branch_path {field start} {
     upvar #0 $field distance
-    set path [list $start]
     lassign $start column row
+    if {![info exists distance($column,$row)]} {
+        set nearest ""
+        for {set radius 1} {$radius <= 3 && $nearest eq ""} {incr radius} {
+            for {set x [expr {$column - $radius}]} {$x <= $column + $radius} {incr x} {
+                for {set y [expr {$row - $radius}]} {$y <= $row + $radius} {incr y} {
+                    if {[info exists distance($x,$y)] &&
+                            ($nearest eq "" || $distance($x,$y) < $distance([lindex $nearest 0],[lindex $nearest 1]))} {
+                        set nearest [list $x $y]
+                    }
+                }
+            }
+        }
+        if {$nearest eq ""} {
+            error "no free square near $column,$row on the way to the branch end"
+        }
+        lassign $nearest column row
+    }
+    set path [list [list $column $row]]
     while {$distance($column,$row) > 0} {
         foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
             set x [expr {$column + $dx}]
@@ -201,14 +227,14 @@ proc branch_path {field start} {
 
 # LONG TREE WIRES
 # The tree builder can feed a register group in the south strip from a
-# buffer in the band, and the wire then runs round a table macro and loses
-# its slew. Every tree buffer that lies over 400 um of branch from its
-# driver and sees over 0.14 ns of slew at placement (about 0.17 ns once
-# routed and filled, against the limit of 0.2 ns) gets a repeater of its
-# own halfway along the branch.
+# buffer in the band, and the wire then runs round a table macro. Placement
+# estimates such a wire far shorter than it routes (0.1 against 0.4 pF on
+# one), so the length alone decides: every tree wire of the three clocks
+# whose path round the macros is over 400 um gets sg13g2_buf_16 repeaters,
+# one every 400 um along that path.
 estimate_parasitics -placement
 set repeaters 0
-foreach tap [collect_taps] {
+foreach tap [concat [collect_taps core_clk] [collect_taps tck] [collect_taps fabric_clk]] {
     lassign $tap net arrival loads tap_x tap_y
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -218,36 +244,69 @@ foreach tap [collect_taps] {
         if {![regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
             continue
         }
-        set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
-        if {[get_property $pin slew_max] <= 0.14} {
-            continue
-        }
         fill_distances ::repeater_field [grid_cell {*}[centre [$load getBBox]]]
         set path [branch_path ::repeater_field [grid_cell $tap_x $tap_y]]
-        if {[llength $path] * $grid_step < 400.0} {
+        set length [expr {[llength $path] * $grid_step}]
+        set count [expr {int(ceil($length / 400.0)) - 1}]
+        if {$count < 1} {
             continue
         }
-        lassign [lindex $path [expr {[llength $path] / 2}]] column row
-        set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_repeater_$repeaters]
-        set repeater_net [odb::dbNet_create $block clock_repeater_${repeaters}_out]
-        $repeater_net setSigType CLOCK
+        set driver_net $net
+        for {set index 1} {$index <= $count} {incr index} {
+            lassign [lindex $path [expr {int(round($index * ([llength $path] - 1) / double($count + 1)))}]] column row
+            set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_repeater_$repeaters]
+            set repeater_net [odb::dbNet_create $block clock_repeater_${repeaters}_out]
+            $repeater_net setSigType CLOCK
+            [$repeater findITerm A] connect $driver_net
+            [$repeater findITerm X] connect $repeater_net
+            $repeater setLocation [expr {round(($grid_x0 + ($column + 0.5) * $grid_step) * $dbu)}] \
+                [expr {round(($grid_y0 + ($row + 0.5) * $grid_step) * $dbu)}]
+            $repeater setPlacementStatus PLACED
+            set driver_net $repeater_net
+            incr repeaters
+        }
         $iterm disconnect
-        $iterm connect $repeater_net
-        [$repeater findITerm X] connect $repeater_net
-        [$repeater findITerm A] connect $net
-        $repeater setLocation [expr {round(($grid_x0 + ($column + 0.5) * $grid_step) * $dbu)}] \
-            [expr {round(($grid_y0 + ($row + 0.5) * $grid_step) * $dbu)}]
-        $repeater setPlacementStatus PLACED
-        puts [format "CTS repeater %d for %s on %s, %.0f um" $repeaters [get_full_name $pin] [$net getName] \
-            [expr {[llength $path] * $grid_step}]]
-        incr repeaters
+        $iterm connect $driver_net
+        puts [format "CTS %d repeaters for %s/%s on %s, %.0f um" $count [$load getName] [[$iterm getMTerm] getName] \
+            [$net getName] $length]
     }
 }
-if {$repeaters} {
+
+# WEAK TREE BUFFERS
+# A tree buffer whose loads see over 0.12 ns of slew at placement takes the
+# next larger buffer, so that the routed tree keeps 30 ps under the 0.2 ns
+# limit.
+set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+for {set round 1} {$round <= 3} {incr round} {
     global_connect
     detailed_placement
     estimate_parasitics -placement
+    set resized 0
+    foreach tap [concat [collect_taps core_clk] [collect_taps tck] [collect_taps fabric_clk]] {
+        set net [lindex $tap 0]
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+            }
+        }
+        if {$driver eq "" || $worst <= 0.12 || ![dict exists $larger [[$driver getMaster] getName]]} {
+            continue
+        }
+        $driver swapMaster [$db findMaster [dict get $larger [[$driver getMaster] getName]]]
+        incr resized
+    }
+    puts "CTS round $round: $resized tree buffers resized"
+    if {$resized == 0} {
+        break
+    }
 }
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # MACRO BRANCHES
 # Each macro's two clock pins are fed by a buffer 14 um in front of them, on
@@ -350,7 +409,7 @@ proc hang {macro net tap_x tap_y buffers} {
 # each macro and rebuild the branches outside their window, with the delay
 # per buffer that their own branch showed.
 proc is_table {macro} {
-    string match RM_IHPSG13_1P_512x64* [[[ord::get_db_block] findInst $macro] getMaster] getName]
+    string match RM_IHPSG13_1P_512x64* [[[[ord::get_db_block] findInst $macro] getMaster] getName]
 }
 
 proc lead_target {macro} {

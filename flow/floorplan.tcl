@@ -215,6 +215,17 @@ set_io_pin_constraint -pin_names $llr_ports -region bottom:[format %.2f $llr_lef
 set_io_pin_constraint -pin_names $west_ports -region left:*
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant, and the one that holds
+# the reset pins of the registers without a reset has over 4,000 loads. The
+# placer buffered that net, and since a constant is never timed, its buffers
+# came out with slews of 1.5 ns at the slow corner. Each load gets a tie cell
+# of its own instead, which the placer puts beside it.
+foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout $library/$cell/$port
+}
+
 # REPORT
 set core_area [expr {$core_width * $core_height}]
 set band [expr {$core_height - $window_height - 2 * $halo - 2 * $table_height - $strip_height}]
