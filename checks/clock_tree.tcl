@@ -74,7 +74,7 @@ while {[llength $queue] > 0} {
                 # also serves flops clocked through an inverter.
                 set latency [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
                 set kind [expr {[string match RM_IHPSG13_* $master] ? "macro" : "register"}]
-                puts $report [format "sink %s %.4f %s %s" $name $latency $clocks $kind]
+                puts $report [format "sink %s %.4f %s %s %s" $name $latency $clocks $kind $master]
                 incr sinks
             } elseif {![regexp {^(sg13g2_(s?df|dl[hl]|sighold)|RM_IHPSG13_)} $master]} {
                 set outputs [get_pins -of_objects $cell -filter "direction == output"]

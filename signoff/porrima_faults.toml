@@ -58,6 +58,13 @@ command = "make check-skew"
 says = "latest macro clock pin"
 needs = ["build/final/porrima.odb", "build/final/porrima.def"]
 
+[[fault]]
+name = "short_table_lead"
+build = "FAULT_MASTER=RM_IHPSG13_1P_512x64 make fault-edit-move_macro_clock"
+command = "make check-skew"
+says = "leads the register mean by"
+needs = ["build/final/porrima.odb", "build/final/porrima.def"]
+
 # BENCH
 # A patch of the RTL that the bench's own assertions must catch.
 

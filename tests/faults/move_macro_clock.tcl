@@ -35,10 +35,15 @@ proc clock_port {net} {
 }
 
 # MACRO
-# The first memory by name with both clock pins on a clock tree
+# The first memory by name with both clock pins on a clock tree, of the
+# masters that FAULT_MASTER names if it is set
+set master_pattern RM_IHPSG13_1P_
+if {[info exists ::env(FAULT_MASTER)]} {
+    set master_pattern $::env(FAULT_MASTER)
+}
 set memories {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp {^RM_IHPSG13_1P_} [[$inst getMaster] getName]]} {
+    if {[[$inst getMaster] isBlock] && [string match $master_pattern* [[$inst getMaster] getName]]} {
         dict set memories [$inst getName] $inst
     }
 }
