@@ -95,12 +95,17 @@ equivalence: $(LAYOUT_DIR)/dplace.odb
 	$(EQUIV) $(LAYOUT_DIR)/dplace.v $(SYNTH_DIR)/stages $(EQUIV_DIR)
 
 # SIGN-OFF
+# Both grades are judged on the one placed design.
 early: $(LAYOUT_DIR)/dplace.odb
-	signoff run -j 4 signoff/$(TOP).toml --early $(LAYOUT_DIR)/dplace.def
+	signoff run -j 4 signoff/$(TOP).toml --early $(LAYOUT_DIR)/dplace.def --out $(BUILD)/signoff/early
+	signoff run -j 4 signoff/$(TOP)_135.toml --early $(LAYOUT_DIR)/dplace.def --out $(BUILD)/signoff/early_135
 
-# The RTL checks get their own folder, so that they never empty a whole run's.
+# The RTL checks get their own folders, so that they never empty a whole
+# run's. The 135 MHz grade runs the bench at its own period; coverage and
+# mutants do not depend on the period.
 signoff-bench:
 	signoff run -j 4 signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rtl
+	signoff run -j 4 signoff/$(TOP)_135.toml --only lock,design,bench --out $(BUILD)/signoff/rtl_135
 
 # CI
 ci-flow:
