@@ -88,7 +88,8 @@ proc macro_clock_pins {} {
 # timed only under the shift constraints. The mode of the session turns to
 # shift here for good, so this comes last in a stage. The margin is 0.06 ns,
 # because the scan inputs lost 3 ps at the fast corner on extracted wires
-# with 0.03.
+# with 0.03. A constant net is never timed, so the scan enable tree's slews
+# and loads are repaired here, where scan enable is free.
 proc repair_shift_hold {stage estimate} {
     set_mode shift
     set ::clock_tree_built 1
@@ -96,6 +97,7 @@ proc repair_shift_hold {stage estimate} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -$estimate
     report_corners $stage.shift
+    repair_design -cap_margin 15 -slew_margin 15
     repair_timing -hold -hold_margin 0.06
     detailed_placement
     estimate_parasitics -$estimate

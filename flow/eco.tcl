@@ -93,17 +93,21 @@ if {$failures == 0} {
 }
 
 # SCAN SHIFT
-# Only hold can fail here, on the scan paths, at the 40 ns shift clock. The
-# session stays in shift mode from here on.
+# Only hold can fail here, on the scan paths, at the 40 ns shift clock, and
+# the limits on the scan enable tree, which is constant in the functional
+# mode. The session stays in shift mode from here on.
 set_mode shift
 read_sdc constraints/porrima_shift.sdc
 set_propagated_clock [all_clocks]
 extract_corners $spef
 report_corners shift.filled
-if {[failing_checks] == 0} {
+set failures [failing_checks]
+incr failures [limit_faults $build/eco_shift_limits.rpt]
+if {$failures == 0} {
     puts "ECO shift: nothing fails on the routed layout"
 } else {
     repair_round shift {
+        repair_design -cap_margin 10 -slew_margin 10
         repair_timing -hold -hold_margin 0.08
     }
     report_corners shift.eco
