@@ -1,6 +1,9 @@
 include = ["signoff/porrima.limits.toml", "signoff/porrima_ports.toml", "signoff/porrima_faults.toml"]
 design = "design.json"
-patience = 3
+# At three times the time-outs, the rtl check's proof step ended on its
+# time-out in about half the runs and left 859 compare points to random
+# cycles instead of 603.
+patience = 6
 
 [files]
 synth = "build/synth/porrima.v"
