@@ -6,8 +6,9 @@ requirements alone, by working concrete cases through it. Every fault in the
 first two tables was shown with a failing case, and the specification was
 changed before the RTL was written. A third review read the signed-off
 design (its records, constraints, flow and pictures, without running the
-flow), and its faults were fixed on the layout. The last column names what
-keeps each fix in place.
+flow), and its faults were fixed on the layout. A fourth review read
+release 1.0 and the plan of the 135 MHz grade (D for the release, G for
+the grade). The last column names what keeps each fix in place.
 
 First review
 ------------
@@ -327,3 +328,100 @@ Third review
        sign-off does. The ECO repairs below 0.1 ns of setup or 0.07 ns of
        hold.
      - Runs record *Closure at the fixed outline*.
+
+Review of release 1.0 and the 135 MHz grade
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - The flow's routed session read the slow corner 0.25 to 0.34 ns more
+       pessimistically than the whole sign-off on the same paths, and the
+       cause was not known, so the size of the 135 MHz closure was not
+       known either.
+     - medium
+     - The cause is the extraction: on the same DEF, rules and cut
+       resistances, the layout tool's extractor gives 9.9% more
+       capacitance than OpenROAD's, which sign-off runs, and the two timers
+       agree within 2 ps on the same parasitics. The flow keeps the
+       pessimistic extraction and the closure is sized for its reading.
+     - Runs record *Flow and sign-off timing on one layout* (four
+       sessions, path by path, and the endpoint histogram at both periods).
+   * - D2
+     - No data transition limit was set, and release 1.0's worst path
+       started on a net with a 1.35 ns slew.
+     - medium
+     - Every mode of both grades holds data nets to 0.75 ns, a tenth of
+       the 135 MHz period (basis in the constraints). Constant nets, which
+       the layout tool does not time, get a tie cell per load, and the scan
+       enable tree is repaired in shift mode.
+     - Sign-off electrical in every mode and corner of both grades; runs
+       record *Closure at 135 MHz* (runs B and D failed it).
+   * - D3
+     - Fault scripts named instances (``clkbuf_0_core_clk``,
+       ``spare_3_2_``, macro 1), so a rebuild that renamed them stopped the
+       fault instead of planting it.
+     - medium
+     - Each target is found by its role, master or connection, and a query
+       that finds nothing stops the build with an error.
+     - Sign-off faults on the rebuilt final of both grades.
+   * - D4
+     - Stuck-at coverage is not measured, and an earlier attempt fetched an
+       ATPG and a SAT solver that the project does not import.
+     - medium
+     - Coverage stays listed as not measured. Nothing of the earlier
+       attempt is in the repository, and no such package is fetched again.
+     - README, open points.
+   * - D5
+     - The rtl check left 859 of 23,630 compare points on random cycles in
+       a rebuild of release 1.0, where the README gave 603.
+     - low
+     - The count depends on whether the check's proof step ends before its
+       time-out: 603 when it does and 859 when it is cut, in four runs on
+       the same layout. Register names already follow the RTL, and moving
+       the names onto the cells (their output nets keeping the type suffix)
+       gave 606 and 861, so synthesis is unchanged. The time-outs are
+       raised to six times.
+     - Sign-off rtl in the whole runs of both grades; runs record *Release
+       1.1*.
+   * - G1
+     - The 512x64 macro's clock-to-output is 6.43 to 6.46 ns at the slow
+       corner, and with the load-enable multiplexer the table reads miss
+       7.407 ns unless the macro clock leads. The documents gave the
+       256x48's 5.3 ns for both macros.
+     - high
+     - The table capture registers are clocked through a gate on the read
+       strobe. Placement models the lead as a -0.5 ns latency on the macro
+       clock pins. Table branches aim at 0.55 ns of lead, and the skew
+       check fails below 0.45 ns at the slow corner. The physical plan
+       gives both access figures.
+     - Planted fault ``short_table_lead``; own skew check; table reads in
+       the runs record *Closure at 135 MHz*; bench at 7.407 ns.
+   * - G2
+     - At -0.47 ns every endpoint under +1.2 ns at 8.333 ns fails at
+       7.407 ns, not only the three worst.
+     - medium
+     - The fix list was built from all 767 such endpoints, grouped by
+       cause, and each group was fixed or shown to close at 7.407 ns.
+     - Runs records *Flow and sign-off timing on one layout* (histogram
+       and groups) and *Closure at 135 MHz* (before and after).
+   * - G3
+     - ``select_half`` to ``u_lane_0.offset_q[11]`` lies inside the
+       17-cycle tracker loop with no reserve cycle, and one register drove
+       the half multiplexers of six macros across 3.8 mm.
+     - medium
+     - ``select_half`` has a copy per window macro (``select_macro`` already
+       has a bit per macro). The gain at placement is 0.07 ns, short of the
+       0.5 ns asked, because the data from the far macro sets the path's
+       arrival. The grade went ahead since the path reads +0.670 ns at
+       7.407 ns on the final in the flow's reading.
+     - Placed and routed timing of the path before and after (runs record
+       *Closure at 135 MHz*); RTL loop assertion in every bench run.
+
