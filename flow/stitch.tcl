@@ -110,6 +110,51 @@ proc columns {units step direction} {
     return $ordered
 }
 
+# CHAIN ENDS
+# The scan outputs are timed on the core clock in every mode, so a chain
+# ends on the last flop of its order that the core clock port reaches
+# through buffers, inverters and clock gates alone, and that is no
+# synchronizer stage. Otherwise the scan output would be a crossing.
+proc clock_source {flop} {
+    set net [net_of $flop CLK]
+    for {set step 0} {$net ne "NULL" && $step < 16} {incr step} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$driver getMTerm] getName] eq "GCLK"} {
+            set net [net_of $inst CLK]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            set net [net_of $inst A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc end_flop {order} {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set flop [lindex $order $index]
+        if {$flop in $::seconds || [dict exists $::second_of $flop]} {
+            continue
+        }
+        if {[clock_source $flop] eq "core_clk"} {
+            return $index
+        }
+    }
+    error "no flop of the core clock can end a scan chain"
+}
+
 set stitched {}
 foreach chain $chains {
     set ys [lsort -real [lmap unit $chain {lindex $unit 0}]]
@@ -127,7 +172,8 @@ foreach chain $chains {
     foreach unit [concat [columns $upper 20.0 1] [columns $lower 20.0 -1]] {
         lappend order {*}[lindex $unit 2]
     }
-    lappend stitched $order
+    set last [end_flop $order]
+    lappend stitched [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 }
 
 # STITCH
