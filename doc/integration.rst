@@ -9,10 +9,12 @@ receives and what the block expects from the top. Ports and registers are
 specified in `Porrima-JMD interface`, and the outline, pins and grid in
 `Porrima-JMD physical plan`.
 
-Figures marked *final* were measured on the final of the runs record
-*Whole sign-off at the fixed outline*, which release 1.0 rebuilds byte for
-byte (runs record *Release 1.0*), and move with every new final. The
-committed views always hold the figures of the last ``make views-commit``.
+The block comes in two grades on one layout: 120 MHz and 135 MHz on
+``core_clk``. The layout, abstract and timing abstracts are common, and
+each grade has its own constraints. Figures marked *final* were measured on
+the final of release 1.1 (runs record *Release 1.1*) and move with every
+new final. The committed views always hold the figures of the last
+``make views-commit``.
 
 Views
 -----
@@ -40,12 +42,16 @@ stay in the build.
      - ``views/porrima_slow.lib``, ``porrima_typ.lib``, ``porrima_fast.lib``
      - functional mode, one session per corner, written without the SDC's
        driving cells so that no arc counts a port driver
-   * - constraints
+   * - constraints, 120 MHz grade
      - ``views/porrima_func.sdc``, ``porrima_shift.sdc``,
        ``porrima_mbist.sdc``
      - each mode's constraints as the final database writes them, with
        propagated clocks and the port budgets' reference pins, sourcing
        nothing
+   * - constraints, 135 MHz grade
+     - ``views/porrima_135_func.sdc``, ``porrima_135_shift.sdc``,
+       ``porrima_135_mbist.sdc``
+     - the same for the 135 MHz grade (scan shift is the same in both)
    * - spare-cell map
      - ``views/spare_map.csv``
      - tile, instance, master and location of every spare cell, under a
@@ -170,9 +176,10 @@ it.
 Clocks
 ------
 
-``core_clk`` (120 MHz), ``fabric_clk`` (75 MHz) and ``tck`` (20 MHz) are
-asynchronous to each other, and every crossing is synchronized inside the
-block. The top needs no relation between them.
+``core_clk`` (120 MHz or 135 MHz by grade), ``fabric_clk`` (75 MHz) and
+``tck`` (20 MHz) are asynchronous to each other, and every crossing is
+synchronized inside the block. The top needs no relation between them.
+The latencies do not depend on the grade.
 
 Each timing abstract gives the latency from the clock pin to the earliest
 and the latest sink of the block (``min_clock_tree_path`` and
@@ -194,49 +201,49 @@ database at the same corner, at zero input transition and with no derate.
      - register mean (ns)
    * - ``core_clk``
      - slow
-     - 0.969
-     - 1.764
-     - 1.614
+     - 1.175
+     - 2.314
+     - 1.878
    * - ``core_clk``
      - typ
-     - 0.613
-     - 1.149
-     - 1.028
+     - 0.744
+     - 1.476
+     - 1.191
    * - ``core_clk``
      - fast
-     - 0.417
-     - 0.794
-     - 0.694
+     - 0.506
+     - 1.012
+     - 0.807
    * - ``fabric_clk``
      - slow
-     - 0.758
-     - 0.774
-     - 0.767
+     - 0.772
+     - 0.790
+     - 0.784
    * - ``fabric_clk``
      - typ
-     - 0.472
-     - 0.482
-     - 0.477
+     - 0.485
+     - 0.496
+     - 0.492
    * - ``fabric_clk``
      - fast
-     - 0.309
-     - 0.316
-     - 0.312
+     - 0.326
+     - 0.334
+     - 0.330
    * - ``tck``
      - slow
-     - 0.919
-     - 0.925
-     - 0.923
+     - 1.213
+     - 1.219
+     - 1.216
    * - ``tck``
      - typ
-     - 0.604
-     - 0.612
-     - 0.609
+     - 0.778
+     - 0.783
+     - 0.781
    * - ``tck``
      - fast
-     - 0.425
-     - 0.434
-     - 0.430
+     - 0.538
+     - 0.543
+     - 0.541
 
 Source: timing abstracts (earliest, latest) and the final database (mean),
 *final*.
@@ -245,7 +252,7 @@ The port budgets below count from the mean clock arrival at the block's
 registers, which the committed SDC names as the reference pin of each port
 delay. The top's clock tree must therefore deliver each clock to the
 block's pin earlier than to the top's own interface registers by the
-register mean of that clock at the corner being timed (1.614 ns for
+register mean of that clock at the corner being timed (1.878 ns for
 ``core_clk`` at the slow corner). Any skew left between the top's interface
 registers and that mean is taken from the port budgets.
 
@@ -298,6 +305,26 @@ output with 20 fF.
      - 12.5 ns
 
 Source: the port constraints.
+
+The budgets are the neighbours' clock-to-output and wire times, so they are
+the same in ns at both grades, and the 135 MHz grade leaves less of the
+period inside the block. With the 0.25 ns setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - inside the block, 120 MHz
+     - inside the block, 135 MHz
+   * - sample stream (inputs and ``s_axis_tready``)
+     - 4.78 ns
+     - 3.86 ns
+   * - LLR stream (outputs and ``m_axis_tready``)
+     - 4.33 ns
+     - 3.41 ns
+   * - AHB (inputs and outputs)
+     - 6.93 ns on ``fabric_clk``
+     - 6.93 ns on ``fabric_clk``
 
 The resets are asynchronous. Inside the block each is bounded by one
 period of its domain from the port, with no hold check, so the top needs no

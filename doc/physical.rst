@@ -6,8 +6,10 @@ with the six window macros in a row along the north edge, the demodulator
 band under them, and the six table macros in two rows back to back in the
 south half. Samples enter from the north, LLRs leave to the south, and AHB,
 JTAG and scan sit on the west edge. The outline was fixed at the RTL freeze
-(runs record *RTL freeze*). The other figures are those of the final of the
-runs record *Closure at the fixed outline* (62,708 synthesized cells).
+(runs record *RTL freeze*). The flow closes the layout at the 135 MHz
+grade, and the 120 MHz grade is signed off on the same final. The other
+figures are those of the final of release 1.1 (runs records *Closure at
+135 MHz* and *Release 1.1*, 62,073 synthesized cells).
 
 .. figure:: porrima_placed.png
 
@@ -256,9 +258,15 @@ slews of this design (the Liberty tables reach 1.38 ns at the slowest input
 slew), against about 0.4 ns of clock-to-output of a flop. The macro clock
 pins are therefore driven about 0.5 ns ahead of the register leaves. The
 early clock buys that hold and, at the same time, gives the macro reads
-0.5 ns more. The read into the capture register (about 5.3 ns inside the
-macro) is the longest core path after placement, and the macro inputs have
-several nanoseconds of setup to give.
+0.5 ns more. The window macros (256x48) take about 5.3 ns from clock to
+output at the slow corner, and the pair-table macros (512x64) 6.43 to
+6.46 ns (6.78 ns with the 5% derate), so at 7.407 ns the table reads into
+their capture registers meet setup only through the lead. Their capture
+registers are clocked through a gate on the read strobe, with no
+multiplexer in front of them, and their branches aim at 0.55 ns of lead.
+The macro inputs have several nanoseconds of setup to give. Until the tree
+is built, placement models the lead as a latency of -0.5 ns on the macro
+clock pins.
 
 The macro clock pins leave the core clock net while the register tree is
 built. Each macro then gets a branch of its own: a buffer 14 um in front of
@@ -268,34 +276,48 @@ beside the tap. The chain follows a path through the rows round the
 macros, in 10 um squares that keep 12 um clear of every macro, so a branch
 to a bank 1 table macro runs through a gap between the table macros. It has
 at least one buffer every 400 um and enough buffers to bring the pins to
-the lead. Three rounds measure every macro and build again the branches
-that lead by less than 0.42 or more than 0.58 ns.
+the lead, and it may start at the clock port itself, which lets the far
+table branches lead enough. Three rounds measure every macro and build
+again the window branches that lead by less than 0.42 or more than 0.58 ns,
+and the table branches outside 0.50 to 0.62 ns. The own skew check fails
+where a table clock pin leads the register mean by less than 0.45 ns at the
+slow corner, since the lead moves by up to 0.07 ns between the tree and the
+routed layout.
 
 Every clock pin is held to 200 ps at every corner
 (``set_max_transition -clock_path``). Sign-off allows 150 ps at register
 clock pins at the typical corner, and the slow corner's clock slews are
 about 1.25 times the typical ones. The cells are characterized to 2.5 ns
-and the SRAM clock pins to 0.595 ns. A register tree buffer that lies over
-400 um of path from its driver, and sees more than 0.14 ns at placement,
-gets a repeater halfway (five in the final, all feeding the south strip or
-the west end round the table rows).
+and the SRAM clock pins to 0.595 ns. Placement reads a clock wire that runs
+round the table rows far shorter than it routes (0.1 against 0.4 pF on one
+tree wire), so every tree wire of the three clocks whose path round the
+macros is over 400 um gets an ``sg13g2_buf_16`` repeater every 400 um, and
+a tree buffer whose loads see over 0.12 ns at placement takes the next
+larger size. The tree is built to about 0.17 ns once routed, 30 ps under
+the limit.
 
-The runs record *Closure at the fixed outline* gives each macro's lead and
-pin slew at the slow and fast corners. The leads of the final lie between
-0.40 and 0.65 ns at the slow corner, and every macro clock pin sees about
-60 ps there.
+On the final, the table clock pins lead the register mean by 0.526 to
+0.681 ns at the slow corner, and the worst clock pin slew is 167 ps there
+(own skew and clock-slew checks). The repeaters and the larger tree buffers
+cost register skew: the register leaves spread over 0.657 ns at the slow
+corner (1.859 to 2.516 ns, with derates), against 0.238 ns at release 1.0.
 
-At placement, with ideal clocks, the worst hold slack is -0.62 ns, on macro
-write data. The early macro clock and the hold repair after the clock tree
-close it.
+At placement the modelled lead makes the macro write data look safe for
+hold (+0.001 ns at worst). The early macro clock and the hold repair after
+the clock tree close it on the built tree.
 
 Constraints
 -----------
 
-There is one SDC per mode (``porrima_func.sdc``, ``porrima_shift.sdc``,
-``porrima_mbist.sdc``) and a common file for the ports. The mbist mode runs
-on the functional clocks with test mode and scan enable clear, so it reads
-the functional SDC.
+The block has two grades on one layout, 120 MHz and 135 MHz, and the flow
+closes every stage at 135 MHz. Each grade has one SDC per mode
+(``porrima_func.sdc``, ``porrima_shift.sdc`` and ``porrima_mbist.sdc`` for
+120 MHz, ``porrima_135_func.sdc`` and the like for 135 MHz). The
+functional file of a grade states its core period, and both read the same
+functional body (``func_mode.sdc``) and a common file for the ports. The
+mbist mode runs on the functional clocks with test mode and scan enable
+clear, so it reads the functional SDC of its grade. Scan shift is the same
+in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +328,7 @@ the functional SDC.
      - setup uncertainty
      - hold uncertainty
    * - ``core_clk``
-     - 8.333 ns
+     - 8.333 ns (120 MHz grade), 7.407 ns (135 MHz grade)
      - 40 ns
      - 0.25 ns
      - 0.05 ns
@@ -364,7 +386,19 @@ pins.
 Every input is driven by an ``sg13g2_buf_4`` (drive 4), a plain port buffer
 of the neighbouring blocks and inside the limit of 8. Every output drives
 20 fF: the input of such a buffer (3.5 fF) and about 100 um of wire at 0.17
-fF/um to it. Cells and nets are derated by 5%, early and late.
+fF/um to it. Cells and nets are derated by 5%, early and late. The port
+budgets are the neighbours' clock-to-output and wire times, so they stay in
+ns at both grades, and at 135 MHz the sample inputs leave 3.86 ns inside
+the block (4.78 ns at 120 MHz) and the LLR outputs 3.41 ns (4.33 ns).
+
+Data nets are held to 0.75 ns of transition at every corner, a tenth of the
+135 MHz period. The slow Liberty tables are sampled at 0.64 and 1.26 ns of
+input transition, so a slower edge rests on a coarse interpolation, and it
+is the edge that coupling delays most. The SRAM inputs allow 0.595 ns in
+their own views. Constant nets are never timed by the layout tool and so
+never repaired, so every tie output gets a tie cell of its own at the
+floorplan, and the scan enable tree, which the functional constraints hold
+low, is repaired in the shift-mode sessions.
 
 The resets are asserted asynchronously and released through synchronizers,
 so each is bounded by one period of its domain with no hold check. The
@@ -376,8 +410,9 @@ check. No clock groups or full false paths are used.
 Timing at placement
 -------------------
 
-At the slow corner, with scan flops, 5% derates, uncertainty and ideal
-clocks, after detailed placement with setup repair (the CI flow on the final
+At the slow corner at 7.407 ns, with scan flops, 5% derates, uncertainty,
+ideal clocks and the macro lead modelled as -0.5 ns on the SRAM clock pins,
+after detailed placement with setup repair (the CI flow on the final
 netlist):
 
 .. list-table::
@@ -388,24 +423,25 @@ netlist):
      - setup TNS
      - hold WNS
    * - ``core_clk``
-     - +0.645 ns
+     - +0.493 ns
      - 0
-     - -0.616 ns
+     - +0.001 ns
    * - ``fabric_clk``
-     - +3.754 ns
+     - +4.123 ns
      - 0
-     - +0.425 ns
+     - +0.373 ns
    * - ``tck``
-     - +10.275 ns
+     - +10.432 ns
      - 0
-     - +0.233 ns
+     - +0.228 ns
 
-The hold misses at placement are those into the macros, which the early
-macro clock and the hold repair behind the tree close. In shift, setup
-keeps over 10 ns after routing. A global route of the placed design with
-30% of each layer held back leaves 817 tracks of overflow, on Metal3 and
-Metal5 in the band, all with free tracks beside them; the routed design
-has no overflow and no router violation.
+The placed slack reads far better than the routed one (the final reads
++0.114 ns in the flow), because placement sees neither the routed detours
+nor the coupling of the layout tool's extraction. Hold into the macros
+needs the hold repair behind the tree. The flow's global route of the
+placed and clocked design leaves 5,267 tracks over the adjusted capacity
+on 2,043 gcell edges, all with free tracks beside them, and the routed
+design has no router violation.
 
 Flow
 ----
@@ -413,8 +449,12 @@ Flow
 The flow is the team's own Tcl in ``flow/``, one script per stage, each
 reading the checkpoint of the stage before and writing its own:
 ``floorplan.tcl``, ``scan_swap.tcl``, ``pdn.tcl``, ``place.tcl``,
-``stitch.tcl`` and ``dplace.tcl``. The Makefile runs a stage again only when
-the hash of its inputs changes. ``make ci-flow`` runs synthesis to detailed
-placement, the placed-design checks in every mode, the equivalence check,
-the early sign-off and the floorplan check. The tools behind each step are
+``stitch.tcl`` and ``dplace.tcl``, then ``spares.tcl``, ``cts.tcl``,
+``groute.tcl``, ``decap.tcl``, ``droute.tcl``, ``fill.tcl``, ``eco.tcl``
+and ``final.tcl`` (``flow/backend.mk``). Every stage reads the 135 MHz
+functional constraints. The Makefile runs a stage again only when the hash
+of its inputs changes. ``make ci-flow`` runs synthesis to detailed
+placement, the placed-design checks in every mode of both grades, the
+equivalence check, the early sign-off of both grades and the floorplan
+check. The tools behind each step are
 listed in ``tools/README.rst``.
