@@ -121,6 +121,16 @@ views-commit: views
 	mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
+# ENDPOINT SLACK
+# Slow corner endpoint slack of the final in bins of 0.1 ns, under the
+# constraints in SDC and the parasitics in HISTOGRAM_SPEF (the flow's own by
+# default), for the runs records.
+HISTOGRAM_SPEF ?= $(FINAL_DIR)/porrima_slow.spef
+
+slack-histogram: $(FINAL_DIR)/porrima.def
+	HISTOGRAM_ODB=$(FINAL_DIR)/porrima.odb HISTOGRAM_SPEF=$(HISTOGRAM_SPEF) HISTOGRAM_OUT=$(FINAL_DIR)/endpoint_slack.txt \
+	    CORNER_ONLY=slow $(PNR) -log $(FINAL_DIR)/slack_histogram.log flow/slack_histogram.tcl
+
 # PICTURES
 $(ROUTE_DIR)/eco.def: $(ROUTE_DIR)/eco.odb ;
 
@@ -159,4 +169,5 @@ signoff:
 clean-backend:
 	rm -rf $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
-.PHONY: spares cts groute decap droute eco fill final gds views views-commit tiles route-picture signoff clean-backend
+.PHONY: spares cts groute decap droute eco fill final gds views views-commit tiles route-picture signoff slack-histogram \
+	clean-backend

@@ -64,7 +64,8 @@ Endpoint slack of release 1.0
 -----------------------------
 
 Every core clock setup endpoint below 2 ns at the slow corner, on the
-release 1.0 final, read by ``flow/slack_histogram.tcl`` with either set of
+release 1.0 final, read by ``flow/slack_histogram.tcl`` (``make
+slack-histogram`` with ``SDC`` and ``HISTOGRAM_SPEF``) with either set of
 parasitics and either grade's functional constraints. The port budgets stay
 in ns, so the 7.407 ns reading is not the 8.333 ns one moved by 0.926 ns.
 
