@@ -297,7 +297,7 @@ larger size. The tree is built to about 0.17 ns once routed, 30 ps under
 the limit.
 
 On the final, the table clock pins lead the register mean by 0.526 to
-0.681 ns at the slow corner, and the worst clock pin slew is 167 ps there
+0.684 ns at the slow corner, and the worst clock pin slew is 167 ps there
 (own skew and clock-slew checks). The repeaters and the larger tree buffers
 cost register skew: the register leaves spread over 0.657 ns at the slow
 corner (1.859 to 2.516 ns, with derates), against 0.238 ns at release 1.0.

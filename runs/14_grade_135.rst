@@ -53,9 +53,14 @@ Runs
    * - E
      - the scan enable tree repaired in shift mode (984334f)
      - not read
-     - +0.160 ns, hold +0.087 ns
-     - nothing: sign-off slack, electrical, clocks and parasitics pass, and
-       the own checks pass
+     - +0.160 ns, hold +0.087 ns; sign-off +0.289 ns, hold +0.085 ns
+     - sign-off slack, electrical, clocks and parasitics pass, and the own
+       checks pass; the whole runs of both grades failed crossings
+   * - F
+     - every chain ends on a core clock flop (2e313be)
+     - +0.493 ns
+     - +0.114 ns, hold +0.098 ns
+     - nothing (runs record *Release 1.1*)
 
 The slews that sign-off found in B and D were all on constant nets, which
 the layout tool never times and so never repairs. In B the placer had
@@ -79,6 +84,19 @@ repair slews and loads too, with scan enable free. On E the ECO found the
 scan enable pins of the new capture gates at 0.81 to 0.87 ns in shift mode
 and repaired them (147 nets routed again).
 
+The whole runs on E stopped at one crossing in func and mbist in both
+grades. The stitch had ended chain 2 on the fabric reset synchronizer's
+second stage, and the scan outputs are timed on the core clock:
+
+.. code-block:: text
+
+   fail unlisted/func: 1 crossings with no [[crossing]] entry: u_fabric_rst.second_stage (fabric_clk) to scan_out[2] (core_clk).
+
+A chain now ends on the last flop of its order that the core clock port
+reaches through buffers, inverters and clock gates alone and that is no
+synchronizer stage (``u_ahb.status_snapshot[27]`` for chain 2 of F). Both
+whole runs on E were stopped once that was found, in their DRC.
+
 The clock slews of B2 and C came from tree wires that placement reads far
 shorter than they route. One buffer of C fed a tree buffer 420 um away
 across the table rows through 0.40 pF of routed wire, where the placed
@@ -86,9 +104,9 @@ estimate was about 0.1 pF. Repeaters are now placed by the length of the
 path round the macros alone, one every 400 um, and a tree buffer whose
 loads see over 0.12 ns at placement takes the next larger size. The tree is
 built to about 0.17 ns once routed, 30 ps under the 0.2 ns limit. E's
-worst clock pin is 166 ps at the slow corner (189 ps at release 1.0), at a
-cost in register skew of 0.476 ns at the slow corner (0.238 ns at release
-1.0).
+worst clock pin is 166 ps at the slow corner and F's 167 ps (189 ps at
+release 1.0), at a cost in register skew: 0.476 ns on E and 0.657 ns on F
+at the slow corner, against 0.238 ns at release 1.0.
 
 Table reads
 -----------
@@ -99,8 +117,9 @@ reads were the worst endpoints at placement in A (``u_tab_b0_m2.q[53]``
 from ``A_DOUT[53]``, +0.300 ns with the modelled lead). Behind a clock gate
 on the read strobe the same reads read +0.547 ns at placement in B, and
 +0.287 against +0.528 ns on the routed layouts of A and B. The pair-table
-leads of E lie between 0.561 and 0.649 ns at the slow corner (own skew
-check), against the 0.45 ns floor that the check now enforces.
+leads lie between 0.545 and 0.729 ns at the slow corner on E and between
+0.526 and 0.684 ns on F (own skew check, func and shift), against the 0.45 ns floor that
+the check now enforces.
 
 Select copies
 -------------

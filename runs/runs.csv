@@ -17,3 +17,11 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 11_whole_signoff,62708,signoff,0.731,0.0,0.082,,0,1049240,56.5,whole run with the extra DRC rules; the TopMetal2 spacing fault failed to plant
 11_whole_signoff,62708,signoff,0.731,0.0,0.082,,0,1049240,56.5,second whole run with the extra DRC rules: SIGNOFF PASS
 12_release,62708,release,0.731,0.0,0.082,,0,1049240,56.5,make signoff --release from a clean clone at c8e78d6: SIGNOFF PASS, GDS identical
+13_correlation,62708,signoff and flow extraction on the release 1.0 final,0.490,0.0,,,,,,the layout tool's extraction reads 0.24 ns below sign-off's on the pilot sum; timers agree within 2 ps
+14_grade_135,63121,final,0.139,0.0,0.088,,0,,58,run A: release 1.0 RTL under the 135 MHz constraints (flow reading at 7.407 ns)
+14_grade_135,62073,signoff (slack electrical),0.284,0.0,0.079,,,,57,run B: table capture gate and select copies; electrical failed on the reset tie tree (258 pins over 0.75 ns)
+14_grade_135,62073,final,0.136,0.0,0.096,,0,,57,run B2: macro branches may start at the clock port; one tck pin at the 0.2 ns limit
+14_grade_135,62073,final,0.175,0.0,0.090,,0,,57,run C: pilot estimator's copy of the write word; six clock pins over 0.2 ns
+14_grade_135,62073,signoff (slack electrical clocks),0.327,0.0,0.085,,,,57,run D: a tie cell per load and repeaters by length; electrical failed on four scan enable pins
+14_grade_135,62073,signoff (slack electrical clocks),0.289,0.0,0.085,,,,57,run E: scan enable tree repaired in shift mode; the first whole runs then failed crossings on a chain end
+14_grade_135,62073,final,0.114,0.0,0.098,5267,0,,57.5,run F: chains end on core clock flops (flow reading at 7.407 ns)
