@@ -145,23 +145,19 @@ doc/porrima_congestion.png: $(ROUTE_DIR)/groute.def flow/routing_layers.tcl flow
 route-picture: doc/porrima_routed.png doc/porrima_congestion.png
 
 # SIGN-OFF
-# Everything is rebuilt to GDS once, then both grades' sign-off runs go side
-# by side on that one layout, each into its own folder, and the own checks
-# follow. All of them always run, and the target fails if any failed. A
-# release is made with SIGNOFF_FLAGS=--release.
+# Everything is rebuilt to GDS once, then both grades' sign-off runs judge
+# that one layout, each into its own folder, and the own checks follow. The
+# runs go one after the other, since two side by side ran out of memory.
+# All of them always run, and the target fails if any failed. A release is
+# made with SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := $(TOP) $(TOP)_135
 
 signoff:
 	$(MAKE) gds views
-	mkdir -p $(BUILD)/signoff
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run -j 7 signoff/$$config.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1 & \
-	done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    echo "== signoff/$$config.toml"; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)|^ +(fail|error)' $(BUILD)/signoff/$$config.log; \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
