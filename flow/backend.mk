@@ -131,6 +131,13 @@ slack-histogram: $(FINAL_DIR)/porrima.def
 	HISTOGRAM_ODB=$(FINAL_DIR)/porrima.odb HISTOGRAM_SPEF=$(HISTOGRAM_SPEF) HISTOGRAM_OUT=$(FINAL_DIR)/endpoint_slack.txt \
 	    CORNER_ONLY=slow $(PNR) -log $(FINAL_DIR)/slack_histogram.log flow/slack_histogram.tcl
 
+# Current into each supply tap, from a sign-off run's drop analysis
+# (IR_FOLDER, the ir folder of that run)
+IR_FOLDER ?= $(BUILD)/signoff/$(TOP)_135/ir
+
+tap-currents:
+	python3 flow/tap_currents.py views/porrima.lef $(IR_FOLDER)
+
 # PICTURES
 $(ROUTE_DIR)/eco.def: $(ROUTE_DIR)/eco.odb ;
 
@@ -166,4 +173,4 @@ clean-backend:
 	rm -rf $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
 .PHONY: spares cts groute decap droute eco fill final gds views views-commit tiles route-picture signoff slack-histogram \
-	clean-backend
+	tap-currents clean-backend
