@@ -275,8 +275,8 @@ Third review
          table macros and never compares a read, so a defect would go
          unreported. The memory models have no defect, and the tables are
          rewritten before any readout.
-       - 107, ``rtl/pair_table.sv`` line 138, idle ignores the pending table
-         write. No port can show it. BIST leaves its wait one cycle earlier,
+       - 107, ``rtl/pair_table.sv`` line 139 (138 before release 1.1),
+         idle ignores the pending table write. No port can show it. BIST leaves its wait one cycle earlier,
          so the last table write falls in the cycle before ``A_BIST_EN``
          rises. The wrapper assertion reports that, but mutants are
          simulated without assertions, the macro model accepts the access

@@ -181,17 +181,18 @@ Power grid
      - 4.0 um
      - 75.6 um
 
-Sign-off measures 171.7 mW at 1.2 V with the full-rate workload and every
-macro active (whole run of the runs record *Whole sign-off at the fixed
-outline*), which is 143.1 mA per rail. The grid is sized at 1.25 times that,
-178.8 mA per rail, where each rail may drop 2% of 1.2 V, which is 24 mV.
+Sign-off measures 194.3 mW at 1.2 V at the 135 MHz grade with the
+full-rate workload and every macro active (172.9 mW at 120 MHz; runs record
+*Release 1.1*), which is 161.9 mA per rail. The grid is sized at 1.25 times
+that, 202.4 mA per rail, where each rail may drop 2% of 1.2 V, which is
+24 mV.
 Supply enters at five TopMetal1 taps per rail, the straps nearest 1/10,
 3/10, 5/10, 7/10 and 9/10 of the core width, so no point of the core lies
 more than L = 439.3 um from a tap along x. The spread along x rests on
 Metal5.
 
-With the current spread evenly over the core, J = 178.8 mA / (4392.96 x
-956.34 um) = 4.26e-8 A/um2. A Metal5 strap of width w at pitch p carries J x
+With the current spread evenly over the core, J = 202.4 mA / (4392.96 x
+956.34 um) = 4.82e-8 A/um2. A Metal5 strap of width w at pitch p carries J x
 p per um of length and, fed at one end, drops
 
    V = (R / w) x J x p x L^2 / 2, with R = 0.103 ohm per square.
@@ -209,28 +210,28 @@ midway between rails.
      - current
      - drop
    * - Metal5 spread to the taps
-     - 1.93 uA per um of strap
-     - 13.7 mV
+     - 2.19 uA per um of strap
+     - 15.5 mV
    * - TopVia1 at a tap, 4 cuts of 4 ohm
-     - 1.71 mA per crossing
-     - 1.71 mV
+     - 1.94 mA per crossing
+     - 1.94 mV
    * - stacked vias from TopMetal1 to a rail
-     - 24 uA per crossing
-     - 0.33 mV
+     - 27 uA per crossing
+     - 0.37 mV
    * - Metal1 rails between TopMetal1 straps
-     - 0.33 uA per um
-     - 0.07 mV
+     - 0.37 uA per um
+     - 0.08 mV
    * - total per rail
      -
-     - 15.8 mV (1.32%, against 2%)
+     - 17.9 mV (1.49%, against 2%)
 
-Sign-off's own analysis of the final gives 4.14 mV (0.34%) at the measured
-power with the current entering at the ten taps, which is 5.2 mV (0.43%) at
-1.25 times. The estimate above is about three times higher, because it feeds
+Sign-off's own analysis of the final gives 5.19 mV (0.43%) at the
+measured 135 MHz power with the current entering at the ten taps, which is
+6.5 mV (0.54%) at 1.25 times. The estimate above is about three times higher, because it feeds
 every strap from one end and leaves out the Metal5 straps over the macros.
 
 The rest of the budget covers the denser band and the macros, whose
-current enters at their pin band. The table macros take about 9 mA each,
+current enters at their pin band. The table macros take about 10 mA each at 135 MHz,
 fed by ten TopMetal1 straps that cross each of them.
 
 Over each macro a grid of its own places 2.0 um Metal5 straps at 25 um,
