@@ -135,12 +135,13 @@ TopMetal1 strap 4 um wide across the core (positions from the abstract,
      - 482.58, 1314.18, 2221.38, 3052.98, 3960.18
      - 10.71 to 954.90 (the third to 940.03)
 
-The sign-off power at 1.2 V with the full-rate workload is 171.7 mW, of
-which the twelve macros take 109.0 mW and the clock network 12.5 mW
-(sign-off, power, *final*). Each rail therefore carries 143.1 mA. The share
-of each tap is the current of the vias under it in the sign-off's drop
-analysis. The three middle taps carry more, since the table macros lie
-between them.
+The sign-off power at 1.2 V with the full-rate workload is 172.9 mW in
+the 120 MHz grade, of which the twelve macros take 109.0 mW and the clock
+network 13.6 mW, and 194.3 mW in the 135 MHz grade, of which the macros
+take 122.6 mW and the clock network 15.2 mW (sign-off, power, *final*). Each rail therefore carries 144.0 mA
+and 161.9 mA. The share of each tap is the current of the vias under it in
+the sign-off's drop analysis (``make tap-currents``). The three middle taps
+carry more, since the table macros lie between them.
 
 .. list-table::
    :header-rows: 1
@@ -152,22 +153,37 @@ between them.
      - 4
      - 5
      - source
-   * - ``VDD`` current (mA)
-     - 16.5
-     - 32.1
-     - 33.0
-     - 38.8
-     - 22.6
+   * - ``VDD`` current, 120 MHz (mA)
+     - 17.1
+     - 32.4
+     - 34.4
+     - 40.5
+     - 19.5
      - sign-off, ir, *final*
-   * - ``VSS`` current (mA)
-     - 16.6
+   * - ``VSS`` current, 120 MHz (mA)
+     - 17.6
      - 31.9
-     - 33.0
-     - 38.1
-     - 23.5
+     - 34.5
+     - 39.8
+     - 20.2
+     - sign-off, ir, *final*
+   * - ``VDD`` current, 135 MHz (mA)
+     - 19.2
+     - 36.5
+     - 38.7
+     - 45.5
+     - 21.9
+     - sign-off, ir, *final*
+   * - ``VSS`` current, 135 MHz (mA)
+     - 19.7
+     - 35.9
+     - 38.8
+     - 44.8
+     - 22.7
      - sign-off, ir, *final*
 
-The worst static drop inside the block is 4.14 mV (0.34% of 1.2 V) with
+The worst static drop inside the block is 4.62 mV (0.38% of 1.2 V) in the
+120 MHz grade and 5.19 mV (0.43%) in the 135 MHz grade, on ``VDD``, with
 the taps held at the supply (sign-off, ir, *final*). The specification's
 budget of 1.6% per rail at the sign-off power covers the drop inside the
 block only, from the taps. The top's drop up to the taps comes on top of
@@ -347,8 +363,8 @@ timing on them beyond the low times below (`Porrima-JMD specification`,
 Test
 ----
 
-The block is full scan with six chains balanced to one flop (one chain of
-1,129 flops and five of 1,128 in the *final*), shifted at 25 MHz on the rising
+The block is full scan with six chains balanced to one flop (six of 1,133
+flops in the *final*), shifted at 25 MHz in both grades on the rising
 edge of ``core_clk`` with ``scan_en`` high. Test mode is the TAP's
 SCAN_MODE register. It is set through the TAP before the test and holds for
 the whole test.
@@ -363,9 +379,11 @@ In test mode the fabric registers run on ``core_clk`` through the fabric
 clock mux, and ``core_rst_n`` and ``fabric_rst_n`` bypass their
 synchronizers and clear their domains directly. Both resets must be held
 high during shift and capture, since a low level clears the domain at once. The
-sixteen lane clock gates (``sg13g2_slgcp_1``) take their test enable from
-``scan_en`` through the scan enable tree, so they pass the clock in shift
-and follow their functional enable in capture.
+sixteen lane clock gates and the six pair-table capture gates
+(``sg13g2_slgcp_1``) take their test enable from ``scan_en`` through the
+scan enable tree, so they pass the clock in shift and follow their
+functional enable in capture. Memory BIST runs at the grade's core clock
+(120 or 135 MHz) and is timed in mode ``mbist`` of each grade.
 
 ``make views`` traces the chains on the final database and writes
 ``porrima_scan.txt``. The script fails, and no description is written, if a

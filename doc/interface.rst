@@ -23,7 +23,7 @@ Ports
      - 1
      -
      - north
-     - core clock, 120 MHz
+     - core clock, 120 MHz (135 MHz in the faster grade)
    * - ``core_rst_n``
      - in
      - 1
