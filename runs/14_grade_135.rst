@@ -149,7 +149,7 @@ output then crosses the window row to the OR of the six macros, which the
 single register's path had done on the far side of the multiplexer. The
 path's arrival is set by the data from the far macro's capture register,
 which no copy shortens, so the gain at placement is 0.07 ns, short of the
-0.5 ns that the plan asked for before going ahead. The grade went ahead
+0.5 ns that was set as the condition for going ahead. The grade went ahead
 because this path is not the limit at 7.407 ns: A reads +0.509 ns on it
 with no copy, and E +0.670 ns (+0.897 ns at sign-off). The loop stays at
 17 cycles, as the RTL assertion checks on every symbol of the bench.

@@ -25,3 +25,6 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 14_grade_135,62073,signoff (slack electrical clocks),0.327,0.0,0.085,,,,57,run D: a tie cell per load and repeaters by length; electrical failed on four scan enable pins
 14_grade_135,62073,signoff (slack electrical clocks),0.289,0.0,0.085,,,,57,run E: scan enable tree repaired in shift mode; the first whole runs then failed crossings on a chain end
 14_grade_135,62073,final,0.114,0.0,0.098,5267,0,,57.5,run F: chains end on core clock flops (flow reading at 7.407 ns)
+15_release_11,62061,signoff (135 MHz),0.239,0.0,0.062,,0,1088350,57.5,whole run with the extra DRC rules: all passed but the clock-root fault's query
+15_release_11,62061,release (120 MHz),1.165,0.0,0.062,,0,1088350,57.5,make signoff --release from a clean clone at d2d25bb: SIGNOFF PASS
+15_release_11,62061,release (135 MHz),0.239,0.0,0.062,,0,1088350,57.5,the same run: SIGNOFF PASS; GDS identical to the whole runs' final
