@@ -51,6 +51,7 @@ check-skew:
 # The fault tests that change the layout edit the final database of a copy
 # of the build and route the nets they touched again.
 fault-edit-%:
+	@test -n "$(PNR)" || { echo "fault-edit-$*: no layout command (PNR) is set"; exit 1; }
 	@mkdir -p $(CHECKS_OUT)
 	@$(PNR) -log $(CHECKS_OUT)/fault_$*.log tests/faults/$*.tcl
 
