@@ -1,0 +1,1 @@
+# OWN CHECKS ON THE ECO'D FINAL
