@@ -18,6 +18,8 @@ MODES := func shift mbist 135_func 135_shift 135_mbist
 include tools/tools.mk
 -include tools/checks_tools.mk checks/checks.mk
 -include flow/backend.mk
+-include flow/eco.mk
+-include flow/eco_route.mk
 
 export BUILD_DIR := $(LAYOUT_DIR)
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
