@@ -39,22 +39,22 @@ eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 # NETLIST EDIT
 # The terms that revision B needs are looked up in the base netlist, then
 # the spares are joined to them in a copy of the base final database.
-ECO_WORK := $(ECO_DIR)/work
-export ECO_WORK
+ECO_WORK_DIR := $(ECO_DIR)/work
+export ECO_WORK_DIR
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-$(ECO_WORK)/edit.sha256: $(FINAL_DIR)/porrima.def FORCE
+$(ECO_WORK_DIR)/edit.sha256: $(FINAL_DIR)/porrima.def FORCE
 	$(call input_hash,$(FINAL_DIR)/porrima.odb $(FINAL_DIR)/porrima.v $(FINAL_DIR)/porrima.def flow/eco_terms.py \
 	    flow/eco_netlist.tcl flow/corners.tcl,$(PNR))
 
-$(ECO_WORK)/edited.odb: $(ECO_WORK)/edit.sha256
+$(ECO_WORK_DIR)/edited.odb: $(ECO_WORK_DIR)/edit.sha256
 	python3 flow/eco_terms.py --netlist $(FINAL_DIR)/porrima.v --liberty $(ECO_LIBERTY) --def $(FINAL_DIR)/porrima.def \
-	    --out $(ECO_WORK)/terms.tcl | tee $(ECO_WORK)/terms.log
-	$(PNR) -log $(ECO_WORK)/netlist.log flow/eco_netlist.tcl
+	    --out $(ECO_WORK_DIR)/terms.tcl | tee $(ECO_WORK_DIR)/terms.log
+	$(PNR) -log $(ECO_WORK_DIR)/netlist.log flow/eco_netlist.tcl
 
-$(ECO_WORK)/edited.def $(ECO_WORK)/changed_nets.txt $(ECO_WORK)/change_list.csv: $(ECO_WORK)/edited.odb ;
+$(ECO_WORK_DIR)/edited.def $(ECO_WORK_DIR)/changed_nets.txt $(ECO_WORK_DIR)/change_list.csv: $(ECO_WORK_DIR)/edited.odb ;
 
-eco-edit: $(ECO_WORK)/edited.odb
+eco-edit: $(ECO_WORK_DIR)/edited.odb
 
 .PHONY: eco-edit
 

@@ -3,7 +3,7 @@ read_db $final/porrima.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set work $::env(ECO_WORK)
+set work $::env(ECO_WORK_DIR)
 source $work/terms.tcl
 
 # The database keeps the escapes of bus bits in names, and the terms come

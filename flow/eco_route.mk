@@ -2,8 +2,6 @@
 # The netlist edit leaves the edited release 1.1 final in ECO_WORK_DIR. Only
 # the changed nets are routed, on Metal2 to Metal4, and fill is drawn again
 # around them. Each stage appends its wall time to walltimes.txt.
-ECO_DIR ?= $(BUILD)/eco
-ECO_WORK_DIR := $(ECO_DIR)/work
 ECO_ROUTE_DIR := $(ECO_DIR)/route
 ECO_FINAL_DIR := $(ECO_DIR)/final
 export ECO_WORK_DIR ECO_ROUTE_DIR ECO_FINAL_DIR
