@@ -8,7 +8,9 @@ changed before the RTL was written. A third review read the signed-off
 design (its records, constraints, flow and pictures, without running the
 flow), and its faults were fixed on the layout. A fourth review read
 release 1.0 and the plan of the 135 MHz grade (D for the release, G for
-the grade). The last column names what keeps each fix in place.
+the grade). A fifth review read the plan of revision B, the metal-only ECO,
+against the signed-off AHB and TAP RTL, the spares and the sign-off
+configurations (H). The last column names what keeps each fix in place.
 
 First review
 ------------
@@ -425,3 +427,77 @@ Review of release 1.0 and the 135 MHz grade
      - Placed and routed timing of the path before and after (runs record
        *Closure at 135 MHz*); RTL loop assertion in every bench run.
 
+Review of the revision B plan
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - A fabric reset in the first ERROR cycle left ``ahb_hreadyout`` low
+       and ``ahb_hresp`` high for the whole reset, since the address-phase
+       registers have no reset and load only with ``ahb_hready`` high. An
+       unmapped access held over the reset's tail showed ERROR in its wait
+       cycles.
+     - high
+     - The ERROR terms are qualified by the internal fabric reset's
+       release, as the hold term is. In reset ``ahb_hreadyout`` is high and
+       ``ahb_hresp`` low, a held unmapped access gets OKAY waits and then
+       its two ERROR cycles, and a reset in either ERROR cycle ends the
+       response.
+     - Patched bench run ``fabric_reset,error_reset`` (reset in each ERROR
+       cycle for a read and a write, unmapped access addressed at each edge
+       of the reset and after its release); AHB protocol assertions in
+       every run; the unqualified term was seen to fail ``error_reset``.
+   * - H2
+     - An ECO configuration copied from release 1.1 would keep the
+       constant-output allowance for ``ahb_hresp``, which matches nothing
+       once ``ahb_hresp`` is driven.
+     - medium
+     - The ECO configurations leave the allowance out, and the release 1.1
+       configurations keep it.
+     - Sign-off structure in both ECO configurations.
+   * - H3
+     - Metal5 carries signal wires as well as the grid, and a routine route
+       of some 25 nets and a fill redrawn everywhere would change the
+       Metal5 mask with no layer compared.
+     - medium
+     - ``[frozen]`` compares Via4, Metal5 and every layer above. A net wired
+       on Via4 or above is never taken into the change. The changed nets
+       are routed with every other net held as special wiring, and fill is
+       redrawn only around the new wires, on their layers.
+     - Sign-off frozen (layer items, ``nets_rerouted``) in both ECO
+       configurations; the route stage's own DEF comparison; runs record
+       *Revision B* with the masks changed.
+   * - H4
+     - The change takes cells of most groups in the two west tile columns,
+       and the tile check counted every ``spare_*`` cell as free.
+     - medium
+     - Base nets that carry a term are reused. The tile check on the ECO'd
+       final counts every group as placed, fails on a missing group or on a
+       spare whose inputs left their tie without the change list naming it,
+       and reports used and free cells per tile. The spare map marks the
+       used cells.
+     - Own tile check on the ECO'd final with its planted faults (a removed
+       group, a spare joined to a net but left out of the change list);
+       spare map view of revision B.
+   * - H5
+     - Only the clock and reset of the spare flop were to move. With SCE on
+       the tie it loads D in every shift cycle and drops the chain, the scan
+       view takes it for a spare, and a plain nearest leaf can reach nine
+       sinks against the fanout limit of eight.
+     - medium
+     - Every pin moves: D, CLK to a fabric leaf buffer with fewer than
+       eight sinks, RESET_B to the internal fabric reset, SCE to a scan
+       enable tree buffer with a free load, SCD and Q into the nearest
+       chain link between two fabric registers. That chain has 1,134 flops
+       against 1,133.
+     - Own scan shift simulation through all six chains on the ECO'd
+       netlist; sign-off fanout and hold in shift at the fast corner; scan
+       description view of revision B.

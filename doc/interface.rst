@@ -150,9 +150,11 @@ to one beat per cycle.
 AHB registers
 -------------
 
-AHB-Lite slave with zero wait states and OKAY responses. Every access is a
-word access (``ahb_hsize`` and ``ahb_haddr[1:0]`` are ignored). Unmapped
-addresses read 0, and writes to them or to read-only registers are ignored.
+AHB-Lite slave with zero wait states. Every access is a word access
+(``ahb_hsize`` and ``ahb_haddr[1:0]`` are ignored). Unmapped addresses read
+0, and writes to them or to read-only registers are ignored. Release 1.1
+answers every transfer with OKAY. Revision B answers a transfer to an
+unmapped word with the two-cycle ERROR response (see `Revision B`_).
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +167,7 @@ addresses read 0, and writes to them or to read-only registers are ignored.
    * - 0x000
      - ID
      - R
-     - 0x504A0100
+     - 0x504A0100, revision B 0x504A0101
      - block identifier and version
    * - 0x010
      - GAIN_A
@@ -237,6 +239,65 @@ An access whose address phase was taken before the reset asserted is not held.
 reset, so the data phase completes at once and a write is lost with the
 register.
 
+Revision B
+~~~~~~~~~~
+
+Revision B is a metal-only change of the release 1.1 layout. It changes
+three things and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - revision B
+   * - response to a transfer to an unmapped word
+     - OKAY, zero wait states
+     - ERROR, two cycles
+   * - ID register (0x000)
+     - 0x504A0100
+     - 0x504A0101
+   * - JTAG IDCODE
+     - 0x1504A001
+     - 0x2504A001 (version field 2)
+
+The mapped word offsets (``ahb_haddr[11:2]``) are 0x000, 0x004 to 0x006
+and 0x008 to 0x00B. A transfer (``ahb_hsel`` high, ``ahb_htrans`` NONSEQ or
+SEQ, ``ahb_hready`` high) to any other word gets the AHB-Lite ERROR
+response in its data phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - data-phase cycle
+     - ``ahb_hreadyout``
+     - ``ahb_hresp``
+   * - first
+     - low
+     - high (ERROR)
+   * - second
+     - high
+     - high (ERROR)
+
+An unmapped write changes nothing and an unmapped read returns 0 in
+``ahb_hrdata``. Mapped words keep zero wait states and OKAY, and a write to
+a read-only register is still ignored with OKAY. The second cycle is held
+in one register on the fabric clock, reset by the fabric domain's internal
+reset.
+
+The ERROR terms wait for the internal reset's release, as the hold of
+`Transfers at reset`_ does. While the internal reset is asserted
+``ahb_hresp`` is low, and ``ahb_hreadyout`` is high unless an access
+addressed in the reset is being held. An unmapped access held through the
+reset gets OKAY wait cycles until the release and then its two ERROR
+cycles. A reset asserted in either ERROR cycle ends the response at once:
+``ahb_hreadyout`` goes high and ``ahb_hresp`` low.
+
+The master may change the next transfer to IDLE in the second ERROR cycle,
+as AHB-Lite allows. The address phase that the master drives in that cycle
+is taken at its end, so a transfer cancelled there is not performed, and
+one not cancelled is performed with its own response.
+
 JTAG TAP
 --------
 
@@ -250,7 +311,7 @@ IEEE 1149.1 TAP with a 4-bit instruction register (capture value 0001).
      - data register
    * - 0001
      - IDCODE (after reset)
-     - 32 bits, 0x1504A001
+     - 32 bits, 0x1504A001, revision B 0x2504A001
    * - 0010
      - SCAN_MODE
      - 1 bit: test mode, read back
@@ -315,3 +376,26 @@ Requests that meet
    * - TAP reset during BIST
      - the BIST start is cleared; a run in progress completes and its result
        stays readable after the next IR scan to MBIST_STATUS
+   * - revision B: unmapped transfer right after a mapped one
+     - the mapped one completes with OKAY and no wait; the unmapped one then
+       takes its two ERROR cycles
+   * - revision B: mapped transfer right after an unmapped one
+     - its address phase is taken in the second ERROR cycle; it completes
+       with OKAY in the cycle after
+   * - revision B: unmapped transfer right after an unmapped one
+     - each takes its own two ERROR cycles, back to back
+   * - revision B: next transfer cancelled to IDLE in the second ERROR cycle
+     - nothing is performed after the ERROR response
+   * - revision B: next transfer kept in the second ERROR cycle
+     - it is performed with its own response, as after an OKAY
+   * - revision B: unmapped access addressed in the tail of a fabric reset
+     - OKAY wait cycles (``ahb_hreadyout`` low, ``ahb_hresp`` low) until the
+       internal reset ends, then the two ERROR cycles
+   * - revision B: unmapped access addressed in the first cycle after the
+       internal reset ends
+     - the two ERROR cycles, with no wait ahead of them
+   * - revision B: fabric reset in the first ERROR cycle
+     - ``ahb_hreadyout`` high and ``ahb_hresp`` low from the assertion; the
+       response ends
+   * - revision B: fabric reset in the second ERROR cycle
+     - ``ahb_hresp`` low from the assertion; the response ends

@@ -444,6 +444,72 @@ placed and clocked design leaves 5,267 tracks over the adjusted capacity
 on 2,043 gcell edges, all with free tracks beside them, and the routed
 design has no router violation.
 
+Revision B
+----------
+
+Revision B (`Porrima-JMD specification`, section Revision B) is made on the
+release 1.1 final database with no cell added, removed, moved or resized.
+Every new function comes from the spare groups and from nets that the base
+netlist already has. Each 200 x 200 um tile with free rows has one group
+(``flow/spares.tcl``): two ``sg13g2_inv_2``, an ``sg13g2_nand2_2``, an
+``sg13g2_nor2_2``, an ``sg13g2_mux2_1`` and an ``sg13g2_sdfrbpq_1``, with
+their inputs on the tile's tie-low cell.
+
+- ``flow/eco_terms.py`` computes the function of every net behind the AHB
+  address-phase registers and the internal fabric reset, by truth table
+  over those 14 signals, and lists the nets that carry each term the change
+  needs (word bits, words 4 to 7 of the low nibble, words 8 to 11, the read
+  term, the internal reset and the hold term). A net wired on Via4 or above
+  is never taken, since it would have to be routed again on those layers.
+- ``flow/eco_netlist.tcl`` takes the five tiles nearest the cone whose
+  groups are still whole and finds free spares there by master, tile and
+  distance to the pins they join, a spare being a cell whose inputs are all
+  on a tie-low net. The response muxes and the register are taken nearest
+  the west response ports first. It writes the edited database and the
+  change list (each spare used: master, tile, function and the nets it
+  joins).
+- The change takes 16 spare gates and one spare flop from the groups of
+  tiles (0,1), (0,2), (1,1), (1,2) and (2,1). The decode of the mapped
+  words takes seven gates: bits 1 and 0 both clear or not both set, a mux
+  on bit 2 between them, a mux on bit 3 with the base term for 8 to 11, and
+  the AND with bits 9 to 4 clear. The base net of word 0 is wired on
+  Metal5, and a rebuilt word 0 hung a 78 um wire on a NOR4 of drive 1 (0.92
+  ns of slew at the slow corner), so the decode does without both. The
+  unmapped transfer takes four gates, the response three muxes and the ID
+  bit two gates. The IDCODE needs no spare: the AND-OR gates of bits 28
+  and 29 trade their register inputs and their inverters, which moves the
+  capture term of the one bits from bit 28 to bit 29.
+- The gates are assigned to the spares of their master in those groups so
+  that the half perimeter of the nets they join, weighted by the inverse of
+  each driver's strength, is least (every arrangement of one master at a
+  time, from a first nearest assignment). A term is taken from the net
+  with the strongest driver among those that carry it.
+- The new register is a spare ``sg13g2_sdfrbpq_1`` near the response
+  ports. Every pin moves: D to the first-cycle term, CLK to the nearest
+  fabric clock leaf with fewer than eight sinks (behind the test clock mux,
+  so scan shift clocks it too), RESET_B to a buffer of the internal fabric
+  reset, SCE to the nearest scan enable tree net with a free load, and SCD
+  and Q into the nearest chain link between two fabric registers that are
+  not synchronizer stages. That chain grows to 1,134 flops against 1,133.
+
+The estimate of nets routed again is the change list's: 17 new nets and 27
+base nets whose pins change (5 spare tie nets, 10 term nets that gain a
+load, 3 output buffer inputs, the clock leaf, reset, scan enable and chain
+nets of the register, and the 5 nets of the IDCODE trade), 44 in all.
+Sign-off's ``nets_rerouted`` counted one more than the DEF entries that
+differ on every ECO layout, a three-net test edit included, so the ECO
+configurations hold it to 45.
+
+Only the changed nets get new wiring, on Metal1 to Metal4. Every other net
+keeps its wiring exactly, and Via4, Metal5 and every layer above are left
+as they are, since Metal5 carries signal wires as well as the grid. The
+changed nets are routed in a scratch session in which every other net is
+held as special wiring, and their wiring is spliced into the edited DEF.
+Metal fill is removed and drawn again only around the new wires, on the
+layers they use. No diode can be added, so an antenna on a new wire is
+mended by a change of layer, and a hold fix can only be a detour or spare
+cells.
+
 Flow
 ----
 
