@@ -17,6 +17,16 @@ proc is_flop {master} {
     regexp {^sg13g2_s?df} [$master getName]
 }
 
+# A scan flop whose scan enable is tied low can never shift.
+proc enable_tied {inst} {
+    set enable [$inst findITerm SCE]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+        return 0
+    }
+    set driver [driver_of [$enable getNet]]
+    expr {$driver ne "" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"}
+}
+
 # The port that clocks a flop, through buffers and inverters
 proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -71,6 +81,9 @@ for {set chain 0} {$chain < 6} {incr chain} {
                 set end "a loop at [$inst getName]"
                 break
             }
+            if {[enable_tied $inst]} {
+                puts $report "error chain $chain passes through [$inst getName], whose SCE is tied low"
+            }
             dict set chained [$inst getName] $chain
             lappend flops [$inst getName]
             if {$pin eq "Q_N"} {
@@ -97,7 +110,9 @@ for {set chain 0} {$chain < 6} {incr chain} {
 }
 
 # FLOPS OUTSIDE THE CHAINS
-# Only the TAP, on tck, and the spare flops stay out of the chains.
+# Only the TAP, on tck, and the spare flops stay out of the chains. A spare
+# flop that an ECO took into use has a live scan enable, and must be chained
+# like any other.
 set scan_flops 0
 set tap_flops 0
 set spare_flops 0
@@ -105,7 +120,7 @@ foreach inst [$block getInsts] {
     if {![is_flop [$inst getMaster]]} {
         continue
     }
-    if {[string match $::env(CHECK_SPARE_PREFIX)* [$inst getName]] && ![dict exists $chained [$inst getName]]} {
+    if {[string match $::env(CHECK_SPARE_PREFIX)* [$inst getName]] && ![dict exists $chained [$inst getName]] && [enable_tied $inst]} {
         incr spare_flops
     } elseif {[clock_root $inst] eq "tck"} {
         incr tap_flops

@@ -77,4 +77,4 @@ if {$error ne "" || ![regexp {SCAN_SHIFT PASS (\d+) bits checked} $text -> bits]
 }
 
 set seconds [expr {[clock seconds] - $started}]
-pass "6 chains of $shortest to $longest flops ($chained in all, $tap on tck and $spares spares outside), $bits bits shifted back in order, $seconds s"
+pass "6 chains of $shortest to $longest flops ([join $lengths {, }]; $chained in all, $tap on tck and $spares spares outside), $bits bits shifted back in order, $seconds s"

@@ -176,6 +176,40 @@ foreach entry [lsort -index 0 -dictionary $spare_map] {
 }
 close $map
 
+# SPARE AND LISTED PINS
+# Every signal pin of each spare cell and of each base cell in the change
+# list, with the DEF escapes taken out of the names.
+set base_cells {}
+if {[info exists ::env(CHECK_BASE_CELLS)] && $::env(CHECK_BASE_CELLS) ne ""} {
+    set handle [open $::env(CHECK_BASE_CELLS)]
+    foreach name [split [string trim [read $handle]] \n] {
+        dict set base_cells $name 1
+    }
+    close $handle
+}
+set pins [open $out/spare_pins.txt w]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match $prefix* $name]} {
+        set kind spare
+    } elseif {[dict exists $base_cells $name]} {
+        set kind base
+    } else {
+        continue
+    }
+    puts $pins "cell $name [[$inst getMaster] getName] $kind"
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "-" : [string map {\\ {}} [$net getName]]}]
+        set direction [expr {[$iterm isOutputSignal] ? "output" : "input"}]
+        puts $pins "pin $name [[$iterm getMTerm] getName] $direction $net_name"
+    }
+}
+close $pins
+
 set summary [open $out/summary.txt w]
 puts $summary "tiles [dict size $tiles] with_rows $tiles_with_rows faults $faults spares [llength $spare_map] group_um2 [format %.1f $needed]"
 close $summary

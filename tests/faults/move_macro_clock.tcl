@@ -1,5 +1,5 @@
 source tests/faults/route_again.tcl
-read_db build/final/porrima.odb
+read_db $fault_odb
 set block [ord::get_db_block]
 set clock_pins {A_CLK A_BIST_CLK}
 

@@ -16,7 +16,8 @@ text = open(path).read()
 
 # GROUP
 # The spare step names each group after its tile, as PREFIX_COLUMN_ROW_KIND.
-# The group of the lowest column and row goes.
+# The group of the lowest column and row goes, of those that no net joins
+# to other cells, so that an ECO's spares in use stay.
 component = re.compile(r"^    - (\S+) (\S+) .*?;\n", re.M | re.S)
 section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
 if section is None:
@@ -28,7 +29,21 @@ for match in component.finditer(section.group(1)):
         groups.setdefault((int(name.group(1)), int(name.group(2))), set()).add(match.group(1))
 if not groups:
     fail(f"{path}: no spare cell named {spare_prefix}COLUMN_ROW_KIND")
-column, row = min(groups)
+net_entry = re.compile(r"^    - (\S+)(.*?);\n", re.M | re.S)
+nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+if nets is None:
+    fail(f"{path}: no NETS section")
+group_of = {cell: key for key, names in groups.items() for cell in names}
+in_use = set()
+for match in net_entry.finditer(nets.group(1)):
+    connections = re.findall(r"\( (\S+) \S+ \)", match.group(2).split(" + ", 1)[0])
+    keys = {group_of.get(name) for name in connections}
+    if len(keys) > 1:
+        in_use.update(key for key in keys if key is not None)
+free = sorted(set(groups) - in_use)
+if not free:
+    fail(f"{path}: every spare group is joined to other cells")
+column, row = free[0]
 cells = groups[(column, row)]
 group = f"{spare_prefix}{column}_{row}_"
 

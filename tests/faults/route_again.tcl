@@ -1,3 +1,14 @@
+# EDITED FINAL
+# FAULT_ODB and FAULT_DEF name another final than the base one.
+set fault_odb build/final/porrima.odb
+set fault_def build/final/porrima.def
+if {[info exists ::env(FAULT_ODB)] && $::env(FAULT_ODB) ne ""} {
+    set fault_odb $::env(FAULT_ODB)
+}
+if {[info exists ::env(FAULT_DEF)] && $::env(FAULT_DEF) ne ""} {
+    set fault_def $::env(FAULT_DEF)
+}
+
 # Routes the given nets again after an edit of the final layout and writes
 # the final DEF. Metal fill within 20 um of the edited pins goes first,
 # because it can shut in a pin whose cell or net changed.
@@ -25,5 +36,5 @@ proc route_again {boxes nets} {
     source flow/routing_layers.tcl
     global_route -end_incremental
     detailed_route
-    write_def build/final/porrima.def
+    write_def $::fault_def
 }
