@@ -32,6 +32,7 @@ write_db $final/porrima.odb
 write_def $final/porrima.def
 write_verilog -remove_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} \
     $final/porrima.v
+file copy -force $work/change_list.csv $final/change_list.csv
 
 # PARASITICS AND TIMING
 # As for the release final: the typical extraction and its corner scales,

@@ -331,6 +331,64 @@ foreach entry [lrange [lsort -real -index 0 $tiles] 0 [expr {$group_count - 1}]]
 }
 puts "ECO groups in tiles $groups"
 
+# REGISTER PINS
+# REGISTER CLOCK
+# The register's clock comes from the fabric leaf nearest the cone whose
+# buffer has fewer than eight sinks. A fabric leaf is a clock net whose
+# tree starts at the test clock mux of the fabric clock, as for every AHB
+# register. The leaf joins the assignment below with a heavy weight, since
+# its 200 ps transition limit is the tightest on the change: a first layout
+# with the flop 200 um from a leaf of seven sinks read 204 ps.
+proc clock_root {net} {
+    while {1} {
+        set iterm [driver $net]
+        if {$iterm eq "NULL"} {
+            return NULL
+        }
+        set inst [$iterm getInst]
+        set input [$inst findITerm A]
+        if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]] &&
+            ![string match "sg13g2_inv_*" [[$inst getMaster] getName]] || $input eq "NULL"} {
+            return $inst
+        }
+        set net [$input getNet]
+    }
+}
+
+set fabric_root [clock_root [[[[driver [register_output u_ahb.phase_word\[0\]]] getInst] findITerm CLK] getNet]]
+puts "ECO fabric clock root [$fabric_root getName]"
+set fabric_leaves {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [tie_net [$clock_pin getNet]]} {
+        continue
+    }
+    set net [$clock_pin getNet]
+    if {![info exists leaf_root([$net getName])]} {
+        set leaf_root([$net getName]) [expr {[clock_root $net] eq $fabric_root}]
+        if {$leaf_root([$net getName])} {
+            lappend fabric_leaves $net
+        }
+    }
+}
+set leaf ""
+foreach net $fabric_leaves {
+    if {[load_count $net] >= 8 || ![routable $net]} {
+        continue
+    }
+    set length [distance [place_of_net $net] $cone]
+    if {$leaf eq "" || $length < $leaf_length} {
+        set leaf $net
+        set leaf_length $length
+    }
+}
+if {$leaf eq ""} {
+    error "ECO no fabric clock leaf with a free load"
+}
+
+lappend gate_inputs(error_second) CLK [list net $leaf]
+puts "ECO register clock from [$leaf getName] ([load_count $leaf] sinks)"
+
 # ASSIGNMENT
 # Gates go to spares of their master in those groups so that the sum over
 # the nets they join of the half perimeter, weighted by the inverse of the
@@ -372,6 +430,7 @@ foreach name $gates {
     regexp {_(\d+)$} $gate_master($name) -> strength
     set gate_weight($name) [expr {1.0 / $strength}]
 }
+set net_weight([$leaf getName]) 4.0
 
 proc half_perimeter {points} {
     set xs [lmap point $points {lindex $point 0}]
@@ -502,57 +561,6 @@ set flop_place [centre $flop]
 set error_first $gate_net(error_first)
 set error_second $gate_net(error_second)
 
-# REGISTER PINS
-# The clock comes from the fabric leaf nearest the flop whose buffer has
-# fewer than eight sinks. A fabric leaf is a clock net whose tree starts
-# at the test clock mux of the fabric clock, as for every AHB register.
-proc clock_root {net} {
-    while {1} {
-        set iterm [driver $net]
-        if {$iterm eq "NULL"} {
-            return NULL
-        }
-        set inst [$iterm getInst]
-        set input [$inst findITerm A]
-        if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]] &&
-            ![string match "sg13g2_inv_*" [[$inst getMaster] getName]] || $input eq "NULL"} {
-            return $inst
-        }
-        set net [$input getNet]
-    }
-}
-
-set fabric_root [clock_root [[[[driver [register_output u_ahb.phase_word\[0\]]] getInst] findITerm CLK] getNet]]
-puts "ECO fabric clock root [$fabric_root getName]"
-set fabric_leaves {}
-foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [tie_net [$clock_pin getNet]]} {
-        continue
-    }
-    set net [$clock_pin getNet]
-    if {![info exists leaf_root([$net getName])]} {
-        set leaf_root([$net getName]) [expr {[clock_root $net] eq $fabric_root}]
-        if {$leaf_root([$net getName])} {
-            lappend fabric_leaves $net
-        }
-    }
-}
-set leaf ""
-foreach net $fabric_leaves {
-    if {[load_count $net] >= 8 || ![routable $net]} {
-        continue
-    }
-    set length [distance [place_of_net $net] $flop_place]
-    if {$leaf eq "" || $length < $leaf_length} {
-        set leaf $net
-        set leaf_length $length
-    }
-}
-if {$leaf eq ""} {
-    error "ECO no fabric clock leaf with a free load"
-}
-
 # Scan enable from the nearest tree net with a free load
 set scan_enable ""
 foreach inst [$block getInsts] {
@@ -609,7 +617,7 @@ if {$link eq ""} {
 }
 set chain_net [$link getNet]
 
-set flop_pins [list CLK $leaf RESET_B [term_net reset_n $flop_place] SCE $scan_enable SCD $chain_net]
+set flop_pins [list RESET_B [term_net reset_n $flop_place] SCE $scan_enable SCD $chain_net]
 foreach {pin net} $flop_pins {
     move_pin [$flop findITerm $pin] $net
 }

@@ -13,8 +13,8 @@ patience = 6
 start = "build/final/porrima.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_0_1_flop"]
-reason = "the second-cycle register of the ERROR response is the spare scan flop of tile 0,1, which joins the fabric clock tree at a leaf with a free load"
+except = ["spare_0_2_flop"]
+reason = "the second-cycle register of the ERROR response is the spare scan flop of tile 0,2, which joins the fabric clock tree at a leaf with a free load"
 
 [[goal]]
 figure = "cells_added"
