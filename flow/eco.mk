@@ -108,3 +108,18 @@ eco-views-commit: eco-views
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/revision_b/
 
 .PHONY: eco-views eco-views-commit
+
+# CHANGED PATHS
+# Setup and hold of the endpoints that revision B changes, on the release
+# final and on the ECO'd final, at both grades' functional constraints.
+eco-paths: $(ECO_DIR)/final/porrima.def
+	@mkdir -p $(ECO_DIR)/paths
+	for final in $(FINAL_DIR) $(ECO_DIR)/final; do \
+	    for sdc in constraints/porrima_func.sdc constraints/porrima_135_func.sdc; do \
+	        label=$$(if [ $$final = $(FINAL_DIR) ]; then echo release; else echo revision_b; fi)_$$(basename $$sdc .sdc); \
+	        FINAL_DIR=$$final SDC=$$sdc PATHS_OUT=$(ECO_DIR)/paths/$$label.txt \
+	            $(PNR) -log $(ECO_DIR)/paths/$$label.log flow/eco_paths.tcl || exit 1; \
+	    done; \
+	done
+
+.PHONY: eco-paths

@@ -117,3 +117,40 @@ modes = ["shift"]
 from = ["core_rst_n", "fabric_rst_n"]
 reason = "test mode bypasses the reset synchronizers so that the tester drives the resets directly, and holds them static during shift and capture"
 
+
+# HAND-OFF VIEWS OF REVISION B
+[[rebuilt]]
+committed = "views/revision_b/porrima.lef"
+built = "build/eco/views/porrima.lef"
+
+[[rebuilt]]
+committed = "views/revision_b/porrima_slow.lib"
+built = "build/eco/views/porrima_slow.lib"
+
+[[rebuilt]]
+committed = "views/revision_b/porrima_typ.lib"
+built = "build/eco/views/porrima_typ.lib"
+
+[[rebuilt]]
+committed = "views/revision_b/porrima_fast.lib"
+built = "build/eco/views/porrima_fast.lib"
+
+[[rebuilt]]
+committed = "views/revision_b/porrima_func.sdc"
+built = "build/eco/views/porrima_func.sdc"
+
+[[rebuilt]]
+committed = "views/revision_b/porrima_shift.sdc"
+built = "build/eco/views/porrima_shift.sdc"
+
+[[rebuilt]]
+committed = "views/revision_b/porrima_mbist.sdc"
+built = "build/eco/views/porrima_mbist.sdc"
+
+[[rebuilt]]
+committed = "views/revision_b/spare_map.csv"
+built = "build/eco/views/spare_map.csv"
+
+[[rebuilt]]
+committed = "views/revision_b/porrima_scan.txt"
+built = "build/eco/views/porrima_scan.txt"
