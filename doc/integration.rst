@@ -16,6 +16,87 @@ the final of release 1.1 (runs record *Release 1.1*) and move with every
 new final. The committed views always hold the figures of the last
 ``make views-commit``.
 
+Revision B
+----------
+
+Revision B is the same block after a metal-only ECO on the release 1.1
+final (`Porrima-JMD specification`, section Revision B). Outline, pins,
+cells, supply and clock ports are unchanged, and only the Metal1 to Metal4
+and Via1 to Via3 masks differ. Its views are committed under
+``views/revision_b/`` by ``make eco-views-commit``, beside the release 1.1
+views, which stay in ``views/`` for the release configurations.
+
+At the ports revision B changes only the AHB response and two constants:
+
+- ``ahb_hresp`` is driven. It was tied low in release 1.1, and the
+  revision B Liberty has its arc from ``fabric_clk``. A transfer to an
+  unmapped word gets the two-cycle ERROR response (`Porrima-JMD interface`,
+  section Revision B), so a master and an interconnect that receive ERROR
+  from this slave must handle it as AHB-Lite asks.
+- ``ahb_hreadyout`` is low in the first ERROR cycle, in addition to the
+  hold of an access addressed in a fabric reset.
+- The ID register reads 0x504A0101 and the IDCODE is 0x2504A001.
+
+The response outputs keep the AHB output budget of both grades. The first
+entries of the revision B Liberty's rise tables (smallest transition and
+load) read as follows, in ns from ``fabric_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - release 1.1, slow
+     - revision B, slow
+     - revision B, fast
+   * - ``ahb_hreadyout``
+     - 1.660
+     - 1.945
+     - 0.764
+   * - ``ahb_hresp``
+     - constant
+     - 2.003
+     - 0.766
+   * - ``ahb_hrdata[0]``
+     - 2.093
+     - 2.271
+     - 0.878
+
+Revision B takes 17 spare cells in five tiles. The spare map of revision B
+marks them ``used`` with their function, and every other tile keeps its
+whole group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - used
+     - free
+     - cells in use
+   * - 0,1
+     - 4
+     - 2
+     - inverter_b, mux, nand2, nor2
+   * - 0,2
+     - 2
+     - 4
+     - flop, mux
+   * - 1,1
+     - 5
+     - 1
+     - inverter_a, inverter_b, mux, nand2, nor2
+   * - 1,2
+     - 3
+     - 3
+     - inverter_a, mux, nor2
+   * - 2,1
+     - 3
+     - 3
+     - mux, nand2, nor2
+
+571 spare cells are left free in all. The new register is in scan chain 2,
+which has 1,134 flops against 1,133 in the other five, and the revision B
+scan description gives its place.
+
 Views
 -----
 

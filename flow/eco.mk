@@ -101,13 +101,18 @@ $(ECO_VIEWS_DIR)/SHA256SUMS: $(ECO_RELEASE_FILES)
 	    done; } > $@.tmp
 	mv $@.tmp $@
 
+# The scan description alone, as the planted scan faults check it
+eco-scan-description:
+	@mkdir -p $(ECO_VIEWS_DIR)
+	$(ECO_VIEW_ENV) VIEWS_TARGET=eco-views $(PNR) -log $(ECO_VIEWS_DIR)/scan_description.log flow/scan_description.tcl
+
 eco-views: $(ECO_VIEWS_DIR)/porrima.lef $(ECO_VIEWS_DIR)/spare_map.csv $(ECO_VIEWS_DIR)/SHA256SUMS
 
 eco-views-commit: eco-views
 	mkdir -p views/revision_b
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/revision_b/
 
-.PHONY: eco-views eco-views-commit
+.PHONY: eco-views eco-views-commit eco-scan-description
 
 # CHANGED PATHS
 # Setup and hold of the endpoints that revision B changes, on the release
