@@ -13,6 +13,8 @@ EQUIV = sh tools/eqcheck.sh
 # PICTURES
 # laypnr draws no pictures, so the open OpenROAD reads the placed DEF.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
+# Highlights need the graphical session; the script ends it.
+PICTURE_GUI = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -gui
 
 # SIMULATION
 SIMULATOR = poppy
