@@ -128,3 +128,11 @@ eco-paths: $(ECO_DIR)/final/porrima.def
 	done
 
 .PHONY: eco-paths
+
+# PICTURE OF THE ECO REGION
+doc/porrima_revision_b.png: $(ECO_DIR)/final/porrima.def flow/eco_picture.tcl
+	$(PICTURE_GUI) flow/eco_picture.tcl
+
+eco-picture: doc/porrima_revision_b.png
+
+.PHONY: eco-picture
