@@ -29,3 +29,31 @@ porrima_135,setup_slack_ns,0.239058
 porrima_135,synth_cells,62061
 porrima_135,timed_endpoints,65201
 porrima_135,wire_length_um,4.60942e+06
+porrima_135_eco1,bench_symbol_cycles,4
+porrima_135_eco1,cell_area_um2,1.08835e+06
+porrima_135_eco1,core_area_um2,4.20116e+06
+porrima_135_eco1,die_area_um2,4.32053e+06
+porrima_135_eco1,excepted_endpoints,8748
+porrima_135_eco1,exceptions,21
+porrima_135_eco1,hold_slack_ns,0.062059
+porrima_135_eco1,max_delays_ns,110.74
+porrima_135_eco1,period_ns,7.407
+porrima_135_eco1,power_mw,194.343
+porrima_135_eco1,setup_slack_ns,0.239058
+porrima_135_eco1,synth_cells,62223
+porrima_135_eco1,timed_endpoints,65214
+porrima_135_eco1,wire_length_um,4.61397e+06
+porrima_eco1,bench_symbol_cycles,4
+porrima_eco1,cell_area_um2,1.08835e+06
+porrima_eco1,core_area_um2,4.20116e+06
+porrima_eco1,die_area_um2,4.32053e+06
+porrima_eco1,excepted_endpoints,8748
+porrima_eco1,exceptions,21
+porrima_eco1,hold_slack_ns,0.062059
+porrima_eco1,max_delays_ns,111.666
+porrima_eco1,period_ns,8.333
+porrima_eco1,power_mw,172.887
+porrima_eco1,setup_slack_ns,1.16506
+porrima_eco1,synth_cells,62223
+porrima_eco1,timed_endpoints,65214
+porrima_eco1,wire_length_um,4.61397e+06
