@@ -33,6 +33,7 @@ porrima_135_eco1,bench_symbol_cycles,4
 porrima_135_eco1,cell_area_um2,1.08835e+06
 porrima_135_eco1,core_area_um2,4.20116e+06
 porrima_135_eco1,die_area_um2,4.32053e+06
+porrima_135_eco1,die_aspect,4.50769
 porrima_135_eco1,excepted_endpoints,8748
 porrima_135_eco1,exceptions,21
 porrima_135_eco1,hold_slack_ns,0.062059
@@ -47,6 +48,7 @@ porrima_eco1,bench_symbol_cycles,4
 porrima_eco1,cell_area_um2,1.08835e+06
 porrima_eco1,core_area_um2,4.20116e+06
 porrima_eco1,die_area_um2,4.32053e+06
+porrima_eco1,die_aspect,4.50769
 porrima_eco1,excepted_endpoints,8748
 porrima_eco1,exceptions,21
 porrima_eco1,hold_slack_ns,0.062059
