@@ -28,3 +28,10 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 15_release_11,62061,signoff (135 MHz),0.239,0.0,0.062,,0,1088350,57.5,whole run with the extra DRC rules: all passed but the clock-root fault's query
 15_release_11,62061,release (120 MHz),1.165,0.0,0.062,,0,1088350,57.5,make signoff --release from a clean clone at d2d25bb: SIGNOFF PASS
 15_release_11,62061,release (135 MHz),0.239,0.0,0.062,,0,1088350,57.5,the same run: SIGNOFF PASS; GDS identical to the whole runs' final
+16_revision_b,62061,ECO routed (135 MHz partial),0.239,0.0,0.062,,,1088350,57.5,first ECO layout: 14 data pins over the 0.75 ns slew limit (a NOR4 of drive 1 on far spares)
+16_revision_b,62061,ECO routed (135 MHz partial),0.239,0.0,0.062,,,1088350,57.5,weighted spare assignment: 5 pins over (0.917 ns on the rebuilt word 0 input)
+16_revision_b,62061,ECO routed (135 MHz partial),0.239,0.0,0.062,,,1088350,57.5,decode without word 0: electrical and slack pass
+16_revision_b,62061,signoff (135 MHz ECO),0.239,0.0,0.062,,0,1088350,57.5,whole run: 30 passed; record had no row; own clock slew 204 ps on the new register's leaf
+16_revision_b,62061,ECO final,0.114,0.0,0.098,,0,1088350,57.5,register clock leaf weighted in the assignment: flop in tile 0,2; own clock slew 167 ps; flow reading at 7.407 ns
+17_release_12,62223,release (120 MHz ECO),1.165,0.0,0.062,,0,1088350,57.5,make signoff --release from a clean clone at 8237e9f: SIGNOFF PASS; base GDS identical to release 1.1
+17_release_12,62223,release (135 MHz ECO),0.239,0.0,0.062,,0,1088350,57.5,the same run failed only faults on a full disk; rerun whole with --release in the same build: SIGNOFF PASS
