@@ -104,13 +104,10 @@ early: $(LAYOUT_DIR)/dplace.odb
 
 # The RTL checks get their own folders, so that they never empty a whole
 # run's. The 135 MHz grade runs the bench at its own period; coverage and
-# mutants do not depend on the period. Revision B's patched bench runs at
-# both periods.
-signoff-bench: eco-source
+# mutants do not depend on the period.
+signoff-bench:
 	signoff run -j 4 signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rtl
 	signoff run -j 4 signoff/$(TOP)_135.toml --only lock,design,bench --out $(BUILD)/signoff/rtl_135
-	signoff run -j 4 signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/rtl_eco1
-	signoff run -j 4 signoff/$(TOP)_135_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/rtl_135_eco1
 
 # CI
 ci-flow:

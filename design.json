@@ -47,14 +47,14 @@
       "+test=workload",
       "+test=stalls",
       "+test=framing",
-      "+test=gains",
+      "+test=gains,unmapped",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset,error_reset",
       "+test=resets",
       "+test=bist",
       "+test=pilot_hold",
       "+test=queued",
-      "+test=jtag",
+      "+test=jtag,idcode",
       "+test=clock_stop"
     ]
   },

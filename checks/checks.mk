@@ -79,14 +79,15 @@ endef
 signoff-own:
 	$(call own_checks,)
 
-# REVISION B
-# The same checks on the ECO'd final, each as eco-check-NAME, with their
-# outputs apart from the base final's. The reset check simulates the
-# revision B RTL as well.
+# AN ECO
+# The same checks on an ECO'd final, each as eco-check-NAME, with their
+# outputs apart from the base final's. The reset check simulates the ECO's
+# design file (ECO_DESIGN, with the patched RTL) as well.
+ECO_DESIGN ?=
 ECO_FINAL ?= build/eco/final
 ECO_CHECKS_OUT ?= build/eco/checks
 ECO_CHECK_FILES = FINAL_NETLIST=$(ECO_FINAL)/porrima.v FINAL_DEF=$(ECO_FINAL)/porrima.def FINAL_ODB=$(ECO_FINAL)/porrima.odb \
-	FINAL_GDS=$(ECO_FINAL)/porrima.gds CHANGE_LIST=$(ECO_FINAL)/change_list.csv RESET_DESIGN=designs/porrima_eco1.json \
+	FINAL_GDS=$(ECO_FINAL)/porrima.gds CHANGE_LIST=$(ECO_FINAL)/change_list.csv RESET_DESIGN=$(ECO_DESIGN) \
 	CHECKS_OUT=$(ECO_CHECKS_OUT)
 
 eco-check-x-after-reset: eco-source

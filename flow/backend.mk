@@ -152,30 +152,18 @@ doc/porrima_congestion.png: $(ROUTE_DIR)/groute.def flow/routing_layers.tcl flow
 route-picture: doc/porrima_routed.png doc/porrima_congestion.png
 
 # SIGN-OFF
-# Everything is rebuilt to the release 1.1 GDS and from it to revision B's,
-# then both grades' ECO configurations judge the ECO'd final, each into its
-# own folder, and the own checks follow on it. The runs go one after the
-# other, since two side by side ran out of memory. All of them always run,
-# and the target fails if any failed. A release is made with
-# SIGNOFF_FLAGS=--release. signoff-base runs the release 1.1
-# configurations and own checks on the base final.
+# Everything is rebuilt to the GDS and the views, then both grades judge the
+# final, each into its own folder, and the own checks follow on it. The runs
+# go one after the other, since two side by side ran out of memory. All of
+# them always run, and the target fails if any failed. A release is made
+# with SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := $(TOP)_eco1 $(TOP)_135_eco1
-BASE_SIGNOFF_CONFIGS := $(TOP) $(TOP)_135
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_135
 
 signoff:
-	$(MAKE) gds views eco-source eco-synth eco-gds eco-views
-	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
-	done; \
-	$(MAKE) signoff-own-eco || status=1; \
-	exit $$status
-
-signoff-base:
 	$(MAKE) gds views
 	status=0; \
-	for config in $(BASE_SIGNOFF_CONFIGS); do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) signoff-own || status=1; \
@@ -184,6 +172,6 @@ signoff-base:
 clean-backend:
 	rm -rf $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
-.PHONY: spares cts groute decap droute eco fill final gds views views-commit tiles route-picture signoff signoff-base \
+.PHONY: spares cts groute decap droute eco fill final gds views views-commit tiles route-picture signoff \
 	slack-histogram \
 	tap-currents clean-backend

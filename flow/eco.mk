@@ -1,10 +1,13 @@
-# REVISION B
-# The release 1.1 sources stay as they are. Revision B is the patch in eco/,
-# applied to a copy of the RTL, bench, cases and model under the build, and
-# made in the layout by a metal-only ECO on the release 1.1 final.
+# METAL-ONLY ECO
+# The stages that made revision B as a metal-only ECO on the release 1.1
+# final (release 1.2, which rebuilds from its own commit). They stay for the
+# next ECO: its patch, given as ECO_PATCH, is applied to a copy of the RTL,
+# bench, cases and model under the build, and made in the layout on the
+# final. The term lookup and the netlist edit hold revision B's changes and
+# are rewritten for the next one.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/revision_b.patch
+ECO_PATCH ?=
 ECO_SOURCES := $(RTL_FILES) $(RTL_INCLUDES) $(shell find tb tests/cases model -type f -not -name '*.pyc' | sort)
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
@@ -13,6 +16,7 @@ $(ECO_DIR)/source.sha256: FORCE
 	$(call input_hash,$(ECO_PATCH) $(ECO_SOURCES),patch -p1)
 
 $(ECO_SRC)/applied: $(ECO_DIR)/source.sha256
+	@test -n "$(ECO_PATCH)" || { echo "ECO_PATCH names no patch: there is no ECO on this revision"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_SRC)
@@ -58,10 +62,10 @@ eco-edit: $(ECO_WORK_DIR)/edited.odb
 
 .PHONY: eco-edit
 
-# HAND-OFF VIEWS OF REVISION B
+# HAND-OFF VIEWS OF AN ECO
 # The same views as the release's, from the ECO'd final, committed under
-# views/revision_b. The release 1.1 views stay where its configurations
-# compare them.
+# views/eco. The base views stay where the base configurations compare
+# them.
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_RELEASE_FILES := $(ECO_DIR)/final/porrima.gds $(ECO_VIEWS_DIR)/porrima.v $(ECO_VIEWS_DIR)/porrima_supplies.v \
 	$(ECO_VIEWS_DIR)/porrima.spef
@@ -109,8 +113,8 @@ eco-scan-description:
 eco-views: $(ECO_VIEWS_DIR)/porrima.lef $(ECO_VIEWS_DIR)/spare_map.csv $(ECO_VIEWS_DIR)/SHA256SUMS
 
 eco-views-commit: eco-views
-	mkdir -p views/revision_b
-	cp $(addprefix $(ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/revision_b/
+	mkdir -p views/eco
+	cp $(addprefix $(ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/eco/
 
 .PHONY: eco-views eco-views-commit eco-scan-description
 
@@ -121,7 +125,7 @@ eco-paths: $(ECO_DIR)/final/porrima.def
 	@mkdir -p $(ECO_DIR)/paths
 	for final in $(FINAL_DIR) $(ECO_DIR)/final; do \
 	    for sdc in constraints/porrima_func.sdc constraints/porrima_135_func.sdc; do \
-	        label=$$(if [ $$final = $(FINAL_DIR) ]; then echo release; else echo revision_b; fi)_$$(basename $$sdc .sdc); \
+	        label=$$(if [ $$final = $(FINAL_DIR) ]; then echo release; else echo eco; fi)_$$(basename $$sdc .sdc); \
 	        FINAL_DIR=$$final SDC=$$sdc PATHS_OUT=$(ECO_DIR)/paths/$$label.txt \
 	            $(PNR) -log $(ECO_DIR)/paths/$$label.log flow/eco_paths.tcl || exit 1; \
 	    done; \
@@ -130,9 +134,9 @@ eco-paths: $(ECO_DIR)/final/porrima.def
 .PHONY: eco-paths
 
 # PICTURE OF THE ECO REGION
-doc/porrima_revision_b.png: $(ECO_DIR)/final/porrima.def flow/eco_picture.tcl
+doc/porrima_eco.png: $(ECO_DIR)/final/porrima.def flow/eco_picture.tcl
 	$(PICTURE_GUI) flow/eco_picture.tcl
 
-eco-picture: doc/porrima_revision_b.png
+eco-picture: doc/porrima_eco.png
 
 .PHONY: eco-picture

@@ -44,5 +44,5 @@ save_image -width 1600 -area {0 200 700 620} \
     -display_option {Nets/Reset false} \
     -display_option {{Nets/Tie off} false} \
     -display_option {Nets/Scan false} \
-    doc/porrima_revision_b.png
+    doc/porrima_eco.png
 exit

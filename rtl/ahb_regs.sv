@@ -28,7 +28,7 @@ module ahb_regs (
   input  logic [15:0] seed_amp_b
 );
 
-  localparam logic [31:0] ID_VALUE     = 32'h504A_0100;
+  localparam logic [31:0] ID_VALUE     = 32'h504A_0101;
   localparam logic [11:0] GAIN_DEFAULT = 12'h593;
   localparam int          STATUS_BITS  = 82;
 
@@ -59,8 +59,33 @@ module ahb_regs (
     end
   end
 
-  assign ahb_hreadyout = ~(phase_valid & phase_in_reset & ~fabric_rst_n);
-  assign ahb_hresp = 1'b0;
+  // ERROR RESPONSE
+  logic word_mapped;
+  logic error_first;
+  logic error_second;              // second cycle of the ERROR response
+
+  always_comb begin
+    case (phase_word)
+      WORD_ID, WORD_GAIN_A, WORD_GAIN_B, WORD_GAIN_STATE: word_mapped = 1'b1;
+      WORD_STATUS0, WORD_STATUS1, WORD_SEED_A, WORD_SEED_B: word_mapped = 1'b1;
+      default: word_mapped = 1'b0;
+    endcase
+  end
+
+  // The response waits for the internal reset's release, as the hold term
+  // does, so that the slave answers OKAY while it is in reset.
+  assign error_first = phase_valid & ~word_mapped & fabric_rst_n & ~error_second;
+
+  always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      error_second <= 1'b0;
+    end else begin
+      error_second <= error_first;
+    end
+  end
+
+  assign ahb_hreadyout = ~(phase_valid & phase_in_reset & ~fabric_rst_n) & ~error_first;
+  assign ahb_hresp = error_first | error_second;
 
   // REGISTER WRITES
   logic        write_done;

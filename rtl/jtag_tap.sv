@@ -12,7 +12,7 @@ module jtag_tap (
   input  logic [11:0] mbist_fail
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1504_A001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2504_A001;
 
   localparam logic [3:0] IR_IDCODE       = 4'b0001;
   localparam logic [3:0] IR_SCAN_MODE    = 4'b0010;

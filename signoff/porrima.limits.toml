@@ -80,3 +80,11 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 4.45
 max = 4.55
+
+# LOGIC POWER
+# Revision C: 85% of release 1.1's 63.9 mW at the full-rate workload. The
+# macro power is held above at every macro active, so it is left out.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 54.3

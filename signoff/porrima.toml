@@ -48,11 +48,6 @@ what = "unread_input"
 names = ["s_axis_tdata[0]", "s_axis_tdata[1]", "s_axis_tdata[2]", "s_axis_tdata[16]", "s_axis_tdata[17]", "s_axis_tdata[18]"]
 reason = "the 16-bit I and Q halves are rounded to 12 bits by adding 8 and dropping four bits, and the three lowest bits can never carry into the result"
 
-[[allow]]
-what = "constant_output"
-names = ["ahb_hresp"]
-reason = "the slave answers every transfer with OKAY"
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

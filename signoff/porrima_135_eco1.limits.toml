@@ -1,86 +1,0 @@
-# Revision B, the metal-only ECO of the 135 MHz grade: the grade's limits.
-kind = "block"
-kit = "ihp-sg13g2"
-cells = 64000                    # twice the planned 32,000 placed cells
-
-[limits]
-ir_drop_pct = 1.6                # 2% at 1.25 times the power
-
-[power]
-macro_mw.RM_IHPSG13_1P_256x48_c2_bm_bist = 7.45    # every macro active: one access a cycle at 135 MHz, typical
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 12.34   # (the 120 MHz figures times 135/120)
-
-[routing]
-top_layer = "Metal5"
-top_supply_layer = "TopMetal1"
-
-[decks]
-density = true
-
-# CORE CLOCK
-# The 135 MHz grade: 33.75 MBd at four cycles a symbol.
-[[timing.clock]]
-name = "core_clk"
-modes = ["func", "mbist"]
-period_ns = 7.407
-uncertainty_ns = [0.05, 0.25]
-
-[[timing.clock]]
-name = "core_clk"
-modes = ["shift"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 0.25]
-
-# FABRIC CLOCK
-[[timing.clock]]
-name = "fabric_clk"
-modes = ["func", "mbist"]
-period_ns = 13.333
-uncertainty_ns = [0.05, 0.4]
-
-# TEST CLOCK
-[[timing.clock]]
-name = "tck"
-modes = ["func", "shift", "mbist"]
-period_ns = 50.0
-uncertainty_ns = [0.05, 0.0]     # no setup figure is specified for TCK
-
-# PORTS
-# The neighbours' clock-to-output and wire times do not shrink with the
-# period, so the budgets stay those of the 120 MHz grade.
-[[timing.port]]
-name = "s_axis_*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 3.3]
-output_ns = [0.0, 3.3]
-
-[[timing.port]]
-name = "m_axis_*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 3.75]
-output_ns = [0.0, 3.75]
-
-[[timing.port]]
-name = "ahb_*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
-
-# THROUGHPUT
-[[goal]]
-figure = "bench_symbol_cycles"   # FIGURE symbol_cycles from the workload run
-max = 4.0
-
-# OUTLINE
-# Fixed at the RTL freeze: the synthesized cells and the macros at 52%
-# utilization give a core of 4392.96 x 956.34 um and a die of
-# 4413.12 x 979.02 um (4,320,533 um2), 4.5:1.
-[[goal]]
-figure = "die_area_um2"
-max = 4321000
-
-[[goal]]
-figure = "die_aspect"
-value = "die_width_um / die_height_um"
-min = 4.45
-max = 4.55
