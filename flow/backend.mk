@@ -175,3 +175,16 @@ clean-backend:
 .PHONY: spares cts groute decap droute eco fill final gds views views-commit tiles route-picture signoff \
 	slack-histogram \
 	tap-currents clean-backend
+
+# POWER BREAKDOWN
+# Sign-off's per-instance power of the final, by unit and by group, for
+# each grade from its own whole run.
+power-breakdown:
+	python3 flow/power_breakdown.py --instances $(BUILD)/signoff/$(TOP)/power/instances.tsv \
+	    --report $(BUILD)/signoff/$(TOP)/report.json --netlist $(FINAL_DIR)/porrima.v --clock_mhz 120 \
+	    --label "sign-off's per-instance power of the final, $(TOP) at 120 MHz" --out $(BUILD)/power_120.txt
+	python3 flow/power_breakdown.py --instances $(BUILD)/signoff/$(TOP)_135/power/instances.tsv \
+	    --report $(BUILD)/signoff/$(TOP)_135/report.json --netlist $(FINAL_DIR)/porrima.v --clock_mhz 135 \
+	    --label "sign-off's per-instance power of the final, $(TOP)_135 at 135 MHz" --out $(BUILD)/power_135.txt
+
+.PHONY: power-breakdown
