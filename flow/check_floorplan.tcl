@@ -355,6 +355,78 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
 }
 puts "CHECK chains of $lengths flops"
 
+# CLOCK GATES
+# Each clock gate sits with the registers that it clocks, within their
+# bounding box grown by 100 um (a quarter of the tree's repeater spacing),
+# clocks at least eight of them, and takes its test enable from scan_en
+# through buffers and inverter pairs alone, so that scan shift clocks every
+# flop behind it.
+proc source_port {net} {
+    set inverted 0
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return [expr {$inverted ? "" : [[lindex [$net getBTerms] 0] getName]}]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_inv_} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^sg13g2_buf_} $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    incr gates
+    set name [$inst getName]
+    set test_net [[$inst findITerm SCE] getNet]
+    if {$test_net eq "NULL" || [source_port $test_net] ne "scan_en"} {
+        fail "clock gate $name takes its test enable from elsewhere than scan_en"
+    }
+    set clocked {}
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match sg13g2_*df* $master]} {
+                lappend clocked $load
+            } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                lappend queue [[$load findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+            }
+        }
+    }
+    if {[llength $clocked] < 8} {
+        fail "clock gate $name clocks [llength $clocked] registers, under eight"
+        continue
+    }
+    set boxes [lmap load $clocked {box_of $load}]
+    set left [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set right [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set top [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    lassign [box_of $inst] gate_left gate_bottom gate_right gate_top
+    if {$gate_left < $left - 100 || $gate_right > $right + 100 || $gate_bottom < $bottom - 100 || $gate_top > $top + 100} {
+        fail [format "clock gate %s at (%.1f, %.1f) lies outside its %d registers' box (%.1f %.1f %.1f %.1f) grown by 100 um" \
+            $name $gate_left $gate_bottom [llength $clocked] $left $bottom $right $top]
+    }
+}
+puts "CHECK $gates clock gates"
+
 if {$failures} {
     puts "CHECK FLOORPLAN FAIL: $failures faults"
     exit 1

@@ -1,6 +1,34 @@
 source flow/common.tcl
 read_stage stitch
 
+# CLOCK GATES
+# The placer leaves a gate between its enable's source and its registers,
+# up to 320 um from them for the table captures. Each gate moves to the
+# centre of the registers that it clocks, so that its subtree starts there,
+# and detailed placement puts it on the nearest free site.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {[llength $xs] == 0} {
+        continue
+    }
+    set master [$inst getMaster]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - [$master getWidth] / 2.0)}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - [$master getHeight] / 2.0)}]
+    $inst setLocation $x $y
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 
