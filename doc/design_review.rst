@@ -501,3 +501,79 @@ Review of the revision B plan
      - Own scan shift simulation through all six chains on the ECO'd
        netlist; sign-off fanout and hold in shift at the fast corner; scan
        description view of revision B.
+
+Review of the revision C plan
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - The saving of 9.6 mW at 120 MHz rests on 2,500 to 3,000 flops gated
+       to a quarter of the cycles. About 650 flops of the named units load
+       in every cycle with no strobe (LLR data stages, pilot products and
+       seed arithmetic, the sample input word), so the strobed groups alone
+       give 9.5 to 9.8 mW with no margin. Gating ``word_gap`` on
+       ``stage_valid[2]`` would break its own hold check, since the release
+       RTL loads 0 there four edges after the last table read with the
+       valid low.
+     - high
+     - The power of the release 1.1 final is broken down by unit and group
+       first, and each group's flops, load fraction and saving are listed
+       in the specification before the RTL changes. The further strobed
+       groups are added (search outputs, table write word and address,
+       sample input write word, pilot copy and addresses, candidate table
+       and scale stages), and stages read only under a valid bit are gated
+       by it, with an assertion that nothing reads them while closed since
+       their last load. The leaner tree counts only by its own figure.
+     - Runs record *Power analysis of release 1.1*; sign-off power with the
+       ``logic_power_mw`` goal at both grades; the README's breakdown
+       before and after.
+   * - P2
+     - A BIST controller gated by its running state never sees the
+       one-cycle start, so ``done`` stays low on the first run and a later
+       run reads the previous run's result. ``send_a`` and ``send_b`` load
+       on the gain transfer start, one cycle after the AHB write, so a gate
+       on the write strobe leaves the core applying the old gains while AHB
+       reads the new ones. ``status_copy`` loads about every seven fabric
+       cycles in every workload and would read 0 under a write-strobe gate.
+     - medium
+     - Each enable is the OR of every load condition of its group in the
+       release RTL: the BIST controller on the synchronized start or a
+       state that is not idle, its compare registers on the free clock;
+       ``send_a`` and ``send_b`` on the gain transfer start; the status
+       snapshot on its take; ``status_copy`` on the status request and
+       acknowledge; the gain words on the write.
+     - Locked bench runs ``bist``, ``gains``, ``fabric_reset`` and
+       ``workload`` on the RTL and the final netlist; own BIST simulation
+       on the final netlist; the hold assertion of each group, each seen
+       failing on a wrong enable.
+   * - P3
+     - Folding revision B, both base configurations would keep the
+       constant-output allowance for ``ahb_hresp``, which fails structure
+       once the output is driven, and revision B's runs were chosen only in
+       the ECO design files, so the base design files would run the bench
+       without the ERROR response or its reset cases.
+     - medium
+     - Revision B's run lists move into the design files of both grades,
+       the allowance leaves both configurations, and the ECO limits leave
+       with the ECO configurations.
+     - Sign-off lock, design, bench and structure of both grades; coverage
+       of the ERROR lines.
+   * - P4
+     - The pair-table reads met 7.407 ns with 0.545 to 0.729 ns of lead to
+       the register mean, about 0.11 ns of lead to their own capture
+       registers. With 0.45 ns to the mean and gated capture registers up
+       to 0.35 ns early in the spread, a read lands near -0.01 ns while the
+       skew check passes.
+     - low
+     - The skew check measures each table macro's lead to its own capture
+       registers and fails below 0.45 ns there.
+     - Own skew check with a planted fault; the table reads in the worst
+       paths of both grades' whole runs.
