@@ -1,24 +1,28 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set option [options {def build/final/porrima.def spef {} corners {slow fast typ} modes {func shift mbist}
-                     sdc constraints/porrima_%s.sdc out build/checks/clock_slew}]
+                     sdc constraints/porrima_%s.sdc out build/checks/clock_slew slew 0.200}]
 set started [clock seconds]
 set reports [clock_tree_reports $option]
 
 # LIMITS AND SLEWS
 # Every clock that reaches the tree must have a clock-path limit in every
 # mode, and a clock without one fails the check like a pin over the limit.
+# A pin is held to the tighter of that limit and the slew option, so that a
+# looser limit in the constraints can't pass a slow edge.
 set violations [open [dict get $option out]/violations.txt w]
 set checked 0
 set over 0
 set limited {}
 set unlimited {}
 set worst {0 {} {} {}}
+set ceiling [dict get $option slew]
 foreach {corner mode report} $reports {
     set limits {}
     set complete 0
     foreach line [split [string trim [read_text $report]] \n] {
         if {[regexp {^limit (\S+) (\S+)$} $line -> clock value]} {
+            set value [expr {min($value, $ceiling)}]
             dict set limits $clock $value
             dict set limited $clock $value
         } elseif {[regexp {^pin (\S+) (\S+) (\S+)$} $line -> pin slew clocks]} {

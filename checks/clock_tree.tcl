@@ -31,7 +31,8 @@ read_spef $::env(CHECK_SPEF)
 # Each clock is followed from its source through buffers, inverters, muxes
 # and clock gates to the clock pins of registers and macros. A clock that
 # reaches any other pin of a sequential cell goes no further. Delay cells
-# (sg13g2_dlygate*) pass the clock on like buffers.
+# (sg13g2_dlygate*) pass the clock on like buffers. Each sink names the
+# nearest clock gate above it, or "-".
 proc clock_names {pin} {
     join [lmap clock [get_property $pin clocks] {get_name $clock}] ,
 }
@@ -45,10 +46,12 @@ set pins 0
 set sinks 0
 set queue {}
 foreach clock [all_clocks] {
-    lappend queue {*}[get_property $clock sources]
+    foreach source [get_property $clock sources] {
+        lappend queue [list $source -]
+    }
 }
 while {[llength $queue] > 0} {
-    set driver [lindex $queue 0]
+    lassign [lindex $queue 0] driver gate
     set queue [lrange $queue 1 end]
     foreach net [get_nets -quiet -of_objects $driver] {
         foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -65,16 +68,18 @@ while {[llength $queue] > 0} {
             set master [get_property $cell ref_name]
             set port [get_property $pin lib_pin_name]
             set outputs {}
+            set output_gate $gate
             if {[regexp {^sg13g2_s?lgcp_} $master]} {
                 if {$port eq "CLK"} {
                     set outputs [get_pins -of_objects $cell -filter "direction == output"]
+                    set output_gate [get_full_name $cell]
                 }
             } elseif {[get_property $pin is_register_clock]} {
                 # The earlier of the two edges is the insertion delay, which
                 # also serves flops clocked through an inverter.
                 set latency [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
                 set kind [expr {[string match RM_IHPSG13_* $master] ? "macro" : "register"}]
-                puts $report [format "sink %s %.4f %s %s %s" $name $latency $clocks $kind $master]
+                puts $report [format "sink %s %.4f %s %s %s %s" $name $latency $clocks $kind $master $gate]
                 incr sinks
             } elseif {![regexp {^(sg13g2_(s?df|dl[hl]|sighold)|RM_IHPSG13_)} $master]} {
                 set outputs [get_pins -of_objects $cell -filter "direction == output"]
@@ -87,7 +92,7 @@ while {[llength $queue] > 0} {
                     dict set seen [get_full_name $output] 1
                     puts $report [format "pin %s %.4f %s" [get_full_name $output] [get_property $output slew_max] $output_clocks]
                     incr pins
-                    lappend queue $output
+                    lappend queue [list $output $output_gate]
                 }
             }
         }

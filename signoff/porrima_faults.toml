@@ -53,16 +53,23 @@ needs = ["build/final/porrima.odb", "build/final/porrima.def"]
 
 [[fault]]
 name = "late_macro_clock"
-build = "make fault-edit-move_macro_clock"
+build = "FAULT_MASTER=RM_IHPSG13_1P_256x48 make fault-edit-move_macro_clock"
 command = "make check-skew"
 says = "latest macro clock pin"
 needs = ["build/final/porrima.odb", "build/final/porrima.def"]
 
 [[fault]]
 name = "short_table_lead"
-build = "FAULT_MASTER=RM_IHPSG13_1P_512x64 make fault-edit-move_macro_clock"
+build = "make fault-edit-early_table_capture"
 command = "make check-skew"
-says = "leads the register mean by"
+says = "leads its earliest own capture register by"
+needs = ["build/final/porrima.odb", "build/final/porrima.def"]
+
+[[fault]]
+name = "slow_register_leaf"
+build = "make fault-edit-delay_register_leaf"
+command = "make check-skew"
+says = "register skew over 0.350 ns"
 needs = ["build/final/porrima.odb", "build/final/porrima.def"]
 
 # BENCH

@@ -4,7 +4,7 @@ import sys
 
 # Output pins of the kit's cells and memories
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT"}
-BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+REPEATER = re.compile(r"^sg13g2_(buf|dlygate|inv)")
 CELL = re.compile(r"^ (\S+) (\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
@@ -57,7 +57,7 @@ def source(net, driver_map):
         if net not in driver_map:
             return None
         cell, pin = driver_map[net]
-        if not BUFFER.match(cell.master):
+        if not REPEATER.match(cell.master):
             return cell
         net = cell.net("A")
     return None
