@@ -127,13 +127,35 @@ Not run
 -------
 
 - The release runs skip the kit's extra DRC rules, as sign-off does for a
-  release of this size. The extra rules ran and passed in the first whole
-  run of the 135 MHz ECO configuration (runs record *Revision B*), on the
-  ECO layout before the register moved from tile 0,1 to tile 0,2. A run of
-  the extra rules on the released GDS was started beside the release run
-  and stopped after 16 minutes, when free memory fell to 9 GB, to keep the
-  release run from being killed. They have not run on the released GDS.
+  release of this size. A run of them on the released GDS beside the
+  release run was stopped after 16 minutes, when free memory fell to 9 GB.
+  They were run afterwards on their own (next section).
 - The release 1.1 configurations were not run whole again. Their planted
   faults and rebuilt views were run after the own checks changed (11 of 11
   caught and 9 of 9 equal in both grades), and their final is rebuilt byte
   for byte.
+
+The extra DRC rules on the released GDS
+---------------------------------------
+
+In a separate checkout of commit 5a1223c with its own build folder,
+``make gds eco-source eco-synth eco-gds`` rebuilt the release 1.1 GDS
+(SHA-256 26ec474e...719a) and the released revision B GDS byte for byte
+(SHA-256 6b4db08c...d24e) in 4 min 48 s. The drc check of the 120 MHz ECO
+configuration then ran alone with its own folder, which includes the kit's
+extra rules outside a release run::
+
+    signoff run -j 4 signoff/porrima_eco1.toml --only drc --out build/signoff/eco1_drc_extra
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2388 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+   deck: ran 862 KLayout rules, density; markers in .../eco1_drc_extra/drc
+   gds/wires: 0 shapes of the database are missing from the GDS
+   gds/cells: 0 cells differ between the GDS and the database
+
+The 862 rules are the main and extra decks (590 in the release runs), with
+the density rules, and they found no marker on the released GDS, in 39 min
+51 s of wall time. Both grades share the GDS, so the result holds for the
+135 MHz configuration too.
