@@ -2,6 +2,8 @@
 module candidate_gen (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
+  input  logic         seed_load,
   input  logic         sym_next,
   input  logic [23:0]  phi_a,
   input  logic [15:0]  amp_a,
@@ -26,6 +28,51 @@ module candidate_gen (
   assign amp[0] = amp_a;
   assign amp[1] = amp_b;
 
+  // STAGE CLOCKS
+  // The trackers change phi and amp only on a seed load or a symbol strobe,
+  // so the table stage can only take a new value at the edge after either,
+  // and the scale stage at the edge after that. Both enables come out of
+  // reset set, so that the stages take the trackers' reset values.
+  logic table_load;
+  logic scale_load;
+  logic candidate_load;
+  logic table_clk;
+  logic scale_clk;
+  logic candidate_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_load <= 1'b1;
+      scale_load <= 1'b1;
+    end else begin
+      table_load <= seed_load | sym_next;
+      scale_load <= table_load;
+    end
+  end
+
+  assign candidate_load = sym_next;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_load),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
+  clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (scale_load),
+    .test_enable (test_enable),
+    .gated_clk   (scale_clk)
+  );
+
+  clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (candidate_load),
+    .test_enable (test_enable),
+    .gated_clk   (candidate_clk)
+  );
+
   for (genvar c = 0; c < 2; c++) begin : g_carrier
 
     // TABLE STAGE
@@ -33,7 +80,7 @@ module candidate_gen (
     logic [10:0] scale;
     logic [47:0] entry_table;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge table_clk or negedge rst_n) begin
       if (!rst_n) begin
         octant_table <= '0;
         scale <= '0;
@@ -44,6 +91,9 @@ module candidate_gen (
         entry_table <= phase_table(phi[c][20:14]);
       end
     end
+
+    table_holds : assert property (@(posedge clk) disable iff (!rst_n)
+      !table_load |-> ({phi[c][23:21], amp[c][15:5], phase_table(phi[c][20:14])} == {octant_table, scale, entry_table}));
 
     // SCALE STAGE
     logic [2:0]  octant_scale;
@@ -62,7 +112,7 @@ module candidate_gen (
     assign y1_product = scale * entry_table[47:36] + 23'd1024;
 
     // Table values never exceed 2048, so a rounded product fits 11 bits.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scale_clk or negedge rst_n) begin
       if (!rst_n) begin
         octant_scale <= '0;
         x0 <= '0;
@@ -77,6 +127,10 @@ module candidate_gen (
         y1 <= y1_product[21:11];
       end
     end
+
+    scale_holds : assert property (@(posedge clk) disable iff (!rst_n)
+      !scale_load |-> ({octant_table, x0_product[21:11], y0_product[21:11], x1_product[21:11], y1_product[21:11]}
+                       == {octant_scale, x0, y0, x1, y1}));
 
     // BASE POINTS
     // Base point q + 2 is base point q turned by a quarter, so the Q part of
@@ -116,17 +170,21 @@ module candidate_gen (
       assign points[24*m +: 24] = {candidates[12*((m + 6) % 8) +: 12], candidates[12*m +: 12]};
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge candidate_clk or negedge rst_n) begin
       if (!rst_n) begin
         candidates <= '0;
         octant_held <= '0;
         entry_held <= '0;
-      end else if (sym_next) begin
+      end else begin
         candidates <= rotated;
         octant_held <= octant_scale;
         entry_held <= entry_table;
       end
     end
+
+    candidates_hold : assert property (@(posedge clk) disable iff (!rst_n)
+      !candidate_load |-> ((sym_next ? {rotated, octant_scale, entry_table} : {candidates, octant_held, entry_held})
+                           == {candidates, octant_held, entry_held}));
 
   end
 

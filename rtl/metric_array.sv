@@ -77,18 +77,34 @@ module metric_array
   // group 3 still subtracts cB up to edge 6. A copy loaded at edge 2 holds the
   // B points over the whole difference stage. Only the I parts are copied,
   // because the Q part of point b is the I part of point b - 2.
+  logic [95:0]  points_b_i;
   logic [95:0]  held_i;
   logic [191:0] points_b_held;
+  logic         held_load;
+  logic         held_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign held_load = stage[1];
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  for (genvar b = 0; b < 8; b++) begin : g_point_b
+    assign points_b_i[12*b +: 12] = points_b[24*b +: 12];
+  end
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_i <= '0;
-    end else if (stage[1]) begin
-      for (int b = 0; b < 8; b++) begin
-        held_i[12*b +: 12] <= points_b[24*b +: 12];
-      end
+    end else begin
+      held_i <= points_b_i;
     end
   end
+
+  held_holds : assert property (@(posedge clk) disable iff (!rst_n) !held_load |-> ((stage[1] ? points_b_i : held_i) == held_i));
 
   for (genvar b = 0; b < 8; b++) begin : g_held
     assign points_b_held[24*b +: 24] = {held_i[12*((b + 6) % 8) +: 12], held_i[12*b +: 12]};

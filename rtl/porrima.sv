@@ -336,20 +336,22 @@ module porrima
   logic                 trk_apply_b;
 
   candidate_gen u_candidate (
-    .clk       (core_clk),
-    .rst_n     (core_reset_n),
-    .sym_next  (sym_next),
-    .phi_a     (phi_a),
-    .amp_a     (amp_a),
-    .phi_b     (phi_b),
-    .amp_b     (amp_b),
-    .points_a  (points_a),
-    .points_b  (points_b),
-    .octant_a  (octant_a),
-    .table_a   (table_a),
-    .octant_b  (octant_b),
-    .table_b   (table_b),
-    .cand_load (cand_load)
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .test_enable (scan_en),
+    .seed_load   (seed_load),
+    .sym_next    (sym_next),
+    .phi_a       (phi_a),
+    .amp_a       (amp_a),
+    .phi_b       (phi_b),
+    .amp_b       (amp_b),
+    .points_a    (points_a),
+    .points_b    (points_b),
+    .octant_a    (octant_a),
+    .table_a     (table_a),
+    .octant_b    (octant_b),
+    .table_b     (table_b),
+    .cand_load   (cand_load)
   );
 
   metric_array u_metric (
