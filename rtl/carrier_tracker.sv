@@ -2,6 +2,7 @@
 module carrier_tracker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        seed_load,
   input  logic [23:0] seed_phi,
   input  logic [19:0] seed_w,
@@ -26,22 +27,49 @@ module carrier_tracker (
   // follows the last symbol of a segment.
   logic [50:0] lane_estimate;
   logic [50:0] search_estimate;
+  logic        lane_load;
+  logic        lane_clk;
+  logic        search_load;
+  logic        search_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign lane_load = est_capture;
+  assign search_load = est_advance;
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_load),
+    .test_enable (test_enable),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_estimate <= '0;
-    end else if (est_capture) begin
+    end else begin
       lane_estimate <= {est_octant, est_table};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  lane_estimate_holds : assert property (@(posedge clk) disable iff (!rst_n)
+    !lane_load |-> (est_capture ? {est_octant, est_table} : lane_estimate) == lane_estimate);
+
+  clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search_load),
+    .test_enable (test_enable),
+    .gated_clk   (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_estimate <= '0;
-    end else if (est_advance) begin
+    end else begin
       search_estimate <= lane_estimate;
     end
   end
+
+  search_estimate_holds : assert property (@(posedge clk) disable iff (!rst_n)
+    !search_load |-> (est_advance ? lane_estimate : search_estimate) == search_estimate);
 
   // DETECTOR PRODUCTS
   // The residual is turned back by the quarter turns of the decided point's
@@ -70,6 +98,8 @@ module carrier_tracker (
   logic signed [26:0] q_sin;
   logic signed [26:0] q_cos;
   logic signed [26:0] i_sin;
+  logic               product_load;
+  logic               product_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,7 +109,16 @@ module carrier_tracker (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign product_load = dec_valid;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       negate_i <= 1'b0;
       negate_q <= 1'b0;
@@ -87,7 +126,7 @@ module carrier_tracker (
       q_sin <= '0;
       q_cos <= '0;
       i_sin <= '0;
-    end else if (dec_valid) begin
+    end else begin
       negate_i <= unit_index[2];
       negate_q <= unit_index[2] ^ unit_index[1];
       i_cos <= turned_i * unit_cos;
@@ -97,6 +136,13 @@ module carrier_tracker (
     end
   end
 
+  products_hold : assert property (@(posedge clk) disable iff (!rst_n)
+    !product_load |-> (dec_valid ? {unit_index[2], unit_index[2] ^ unit_index[1],
+                                    27'(turned_i * unit_cos), 27'(turned_q * unit_sin),
+                                    27'(turned_q * unit_cos), 27'(turned_i * unit_sin)}
+                                 : {negate_i, negate_q, i_cos, q_sin, q_cos, i_sin})
+                      == {negate_i, negate_q, i_cos, q_sin, q_cos, i_sin});
+
   // DETECTOR OUTPUTS
   // A detector output waits for the next strobe. It is cleared when applied or
   // seeded, so an update without one adds only the step.
@@ -105,29 +151,42 @@ module carrier_tracker (
   logic signed [15:0] amp_error;
   logic signed [15:0] phase_error;
   logic               pending;
+  logic               error_load;
+  logic               error_taken;
+  logic               error_clk;
 
   assign amp_sum = (negate_i ? -i_cos : i_cos) + (negate_q ? -q_sin : q_sin);
   assign phase_sum = (negate_q ? -q_cos : q_cos) - (negate_i ? -i_sin : i_sin);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Seeding and applying both clear the outputs, so only a product loads data.
+  assign error_load = seed_load | product_valid | sym_next;
+  assign error_taken = product_valid & !seed_load;
+
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (error_load),
+    .test_enable (test_enable),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
       amp_error <= '0;
       phase_error <= '0;
-    end else if (seed_load) begin
-      pending <= 1'b0;
-      amp_error <= '0;
-      phase_error <= '0;
-    end else if (product_valid) begin
-      pending <= 1'b1;
-      amp_error <= 16'(amp_sum >>> 11);
-      phase_error <= 16'(phase_sum >>> 11);
-    end else if (sym_next) begin
-      pending <= 1'b0;
-      amp_error <= '0;
-      phase_error <= '0;
+    end else begin
+      pending <= error_taken;
+      amp_error <= error_taken ? 16'(amp_sum >>> 11) : '0;
+      phase_error <= error_taken ? 16'(phase_sum >>> 11) : '0;
     end
   end
+
+  errors_hold : assert property (@(posedge clk) disable iff (!rst_n)
+    !error_load |-> (seed_load ? 33'd0
+                     : product_valid ? {1'b1, 16'(amp_sum >>> 11), 16'(phase_sum >>> 11)}
+                     : sym_next ? 33'd0
+                     : {pending, amp_error, phase_error})
+                    == {pending, amp_error, phase_error});
 
   assign trk_apply = sym_next & pending & !seed_load;
 
@@ -146,6 +205,10 @@ module carrier_tracker (
   logic signed [19:0] w_next;
   logic signed [21:0] amp_sum_next;
   logic [15:0]        amp_next;
+  logic               gain_load;
+  logic               gain_clk;
+  logic               state_load;
+  logic               state_clk;
 
   assign phase_error_wide = {phase_error, 12'd0};
   assign amp_error_wide = {amp_error, 5'd0};
@@ -163,32 +226,58 @@ module carrier_tracker (
   assign amp_sum_next = signed'({6'd0, amp}) + amp_term;
   assign amp_next = (amp_sum_next < 0) ? 16'd0 : (amp_sum_next > 22'sd65535) ? 16'hFFFF : amp_sum_next[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign gain_load = seed_load;
+
+  clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (gain_load),
+    .test_enable (test_enable),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_p <= 4'h3;
       gain_i <= 4'h9;
       gain_a <= 4'h5;
-    end else if (seed_load) begin
+    end else begin
       gain_p <= gains[3:0];
       gain_i <= gains[7:4];
       gain_a <= gains[11:8];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  gains_hold : assert property (@(posedge clk) disable iff (!rst_n)
+    !gain_load |-> (seed_load ? {gains[11:8], gains[7:4], gains[3:0]} : {gain_a, gain_i, gain_p})
+                   == {gain_a, gain_i, gain_p});
+
+  // The gate opens on the symbol strobe, so its enable is on the loop path.
+  // Both terms come straight from registers of the segment controller.
+  assign state_load = seed_load | sym_next;
+
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_load),
+    .test_enable (test_enable),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       phi <= '0;
       w <= '0;
       amp <= '0;
-    end else if (seed_load) begin
-      phi <= seed_phi;
-      w <= seed_w;
-      amp <= seed_amp;
-    end else if (sym_next) begin
-      phi <= phi_next;
-      w <= w_next;
-      amp <= amp_next;
+    end else begin
+      phi <= seed_load ? seed_phi : phi_next;
+      w <= seed_load ? seed_w : w_next;
+      amp <= seed_load ? seed_amp : amp_next;
     end
   end
+
+  state_holds : assert property (@(posedge clk) disable iff (!rst_n)
+    !state_load |-> (seed_load ? {seed_phi, seed_w, seed_amp}
+                     : sym_next ? {phi_next, w_next, amp_next}
+                     : {phi, w, amp})
+                    == {phi, w, amp});
 
 endmodule

@@ -252,6 +252,7 @@ module porrima
   pilot_estimator u_pilot (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_enable    (scan_en),
     .clear          (bist_clear),
     .pilot_valid    (pilot_valid),
     .pilot_index    (pilot_index),
@@ -389,6 +390,7 @@ module porrima
   carrier_tracker u_tracker_a (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_enable  (scan_en),
     .seed_load    (seed_load),
     .seed_phi     (seed_phi_a),
     .seed_w       (seed_w_a),
@@ -410,6 +412,7 @@ module porrima
   carrier_tracker u_tracker_b (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_enable  (scan_en),
     .seed_load    (seed_load),
     .seed_phi     (seed_phi_b),
     .seed_w       (seed_w_b),
@@ -467,6 +470,7 @@ module porrima
   noise_estimator u_noise (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
+    .test_enable (scan_en),
     .clear       (bist_clear),
     .seed_load   (seed_load),
     .table_bank  (table_bank),
