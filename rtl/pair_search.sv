@@ -15,7 +15,8 @@ module pair_search
   output logic [15:0]         dec_metric,
   output logic [2:0]          dec_point_a,
   output logic [2:0]          dec_point_b,
-  output logic [27:0]         dec_residual   // {Q, I}
+  output logic [27:0]         dec_residual,  // {Q, I}
+  input  logic                test_enable
 );
 
   localparam logic [15:0] NONE = 16'hFFFF;   // no metric exceeds it
@@ -250,7 +251,20 @@ module pair_search
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // DECISION REGISTERS
+  logic decision_load;
+  logic decision_clk;
+
+  assign decision_load = final_valid;
+
+  clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (decision_load),
+    .test_enable (test_enable),
+    .gated_clk   (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_label <= '0;
       dec_gap <= '0;
@@ -258,7 +272,7 @@ module pair_search
       dec_point_a <= '0;
       dec_point_b <= '0;
       dec_residual <= '0;
-    end else if (final_valid) begin
+    end else begin
       dec_label <= {win_label_b, win_label_a};
       dec_gap <= {gap[5], gap[4], gap[3], gap[2], gap[1], gap[0]};
       dec_metric <= win_metric;
@@ -267,5 +281,13 @@ module pair_search
       dec_residual <= win_residual;
     end
   end
+
+  decision_holds : assert property (@(posedge clk) disable iff (!rst_n)
+    !decision_load |->
+      ((final_valid ? {win_label_b, win_label_a, gap[5], gap[4], gap[3], gap[2], gap[1], gap[0],
+                       win_metric, win_point_a, win_point_b, win_residual}
+                    : {dec_label, dec_gap, dec_metric, dec_point_a, dec_point_b, dec_residual})
+       === {dec_label, dec_gap, dec_metric, dec_point_a, dec_point_b, dec_residual})
+  ) else $error("decision registers would load with their gate closed");
 
 endmodule

@@ -52,10 +52,26 @@ module pair_table (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Read only under wr_en, which follows dec_valid.
+  logic write_load;
+  logic write_clk;
+
+  assign write_load = dec_valid;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     wr_addr <= write_index[8:0];
     wr_data <= {4'h0, dec_gap, dec_label};
   end
+
+  write_fresh : assert property (@(posedge clk) disable iff (!rst_n) wr_en != '0 |-> $past(write_load))
+    else $error("table write word used while its gate was closed at the last edge");
 
   // PORT SELECT
   logic [5:0]       rd_hit;

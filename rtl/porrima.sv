@@ -209,7 +209,8 @@ module porrima
     .window_done    (window_done),
     .window_bank    (window_bank),
     .locked         (locked),
-    .frame_errors   (frame_errors)
+    .frame_errors   (frame_errors),
+    .test_enable    (scan_en)
   );
 
   logic [5:0]  window_rd_en;
@@ -218,24 +219,25 @@ module porrima
   logic [23:0] sample;
 
   sample_window u_window (
-    .clk       (core_clk),
-    .rst_n     (core_reset_n),
-    .wr_en     (window_wr_en),
-    .wr_addr   (window_wr_addr),
-    .wr_half   (window_wr_half),
-    .wr_data   (window_wr_data),
-    .rd_en     (window_rd_en),
-    .rd_addr   (window_rd_addr),
-    .rd_half   (window_rd_half),
-    .sample    (sample),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men[5:0]),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr[7:0]),
-    .bist_data (bist_data),
-    .q_all0    (q_all0[5:0]),
-    .q_all1    (q_all1[5:0])
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .wr_en       (window_wr_en),
+    .wr_addr     (window_wr_addr),
+    .wr_half     (window_wr_half),
+    .wr_data     (window_wr_data),
+    .rd_en       (window_rd_en),
+    .rd_addr     (window_rd_addr),
+    .rd_half     (window_rd_half),
+    .sample      (sample),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men[5:0]),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr[7:0]),
+    .bist_data   (bist_data),
+    .q_all0      (q_all0[5:0]),
+    .q_all1      (q_all1[5:0]),
+    .test_enable (scan_en)
   );
 
   // PILOTS AND SEGMENTS
@@ -384,7 +386,8 @@ module porrima
     .dec_metric   (dec_metric),
     .dec_point_a  (dec_point_a),
     .dec_point_b  (dec_point_b),
-    .dec_residual (dec_residual)
+    .dec_residual (dec_residual),
+    .test_enable  (scan_en)
   );
 
   carrier_tracker u_tracker_a (

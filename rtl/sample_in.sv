@@ -30,7 +30,9 @@ module sample_in
   output logic            window_bank,
 
   output logic            locked,
-  output logic [15:0]     frame_errors
+  output logic [15:0]     frame_errors,
+
+  input  logic            test_enable
 );
 
   localparam int LAST_POSITION = PERIOD_LEN - 1;
@@ -119,10 +121,28 @@ module sample_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Only read under in_valid, so the gate opens on any offered sample. The
+  // enable is the port itself with no logic behind it, because the stream
+  // inputs arrive late in the cycle and the gate is clocked early.
+  logic input_load;
+  logic input_clk;
+
+  assign input_load = s_axis_tvalid;
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (input_load),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     in_marker <= s_axis_tuser;
     in_data <= s_axis_tdata;
   end
+
+  input_fresh : assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> $past(input_load))
+    else $error("input register read while its gate was closed at the last edge");
 
   // FRAMING
   // The positions of the next three samples are kept in registers, so the
@@ -229,8 +249,21 @@ module sample_in
     end
   end
 
-  // qualified by the enables above
-  always_ff @(posedge clk) begin
+  // Every reader qualifies these by the enables above, so they load only with
+  // a sample in the input register.
+  logic write_load;
+  logic write_clk;
+
+  assign write_load = in_valid;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     for (int index = 0; index < 6; index++) begin
       if (written.position < 11'(PILOT_LEN)) begin
         wr_addr[index] <= (index % 3 == 2) ? 8'(TRAIL_BASE) + 8'(written.position[5:1])
@@ -249,6 +282,10 @@ module sample_in
     pilot_bank <= written.bank;
     window_bank <= written.bank;
   end
+
+  write_fresh : assert property (@(posedge clk) disable iff (!rst_n)
+    (wr_en != '0 || pilot_valid || window_done) |-> $past(write_load)
+  ) else $error("window write or pilot word read while its gate was closed at the last edge");
 
   // READY ONE CYCLE AHEAD
   // The ready register governs the sample after the one that may be accepted

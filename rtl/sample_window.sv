@@ -21,7 +21,8 @@ module sample_window (
   input  logic [7:0]      bist_addr,
   input  logic            bist_data,
   output logic [5:0]      q_all0,
-  output logic [5:0]      q_all1
+  output logic [5:0]      q_all1,
+  input  logic            test_enable
 );
 
   logic [5:0]        men;
@@ -48,45 +49,45 @@ module sample_window (
 
   // MACROS
   sram_window u_win_b0_m0 (
-    .clk(clk), .men(men[0]), .wen(wen[0]), .ren(ren[0]), .addr(addr[0]), .din(din), .bm(bm),
+    .clk(clk), .rst_n(rst_n), .men(men[0]), .wen(wen[0]), .ren(ren[0]), .addr(addr[0]), .din(din), .bm(bm),
     .q(q[0]), .q_all0(q_all0[0]), .q_all1(q_all1[0]),
     .bist_en(bist_en), .bist_men(bist_men[0]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_data(bist_data)
+    .bist_addr(bist_addr), .bist_data(bist_data), .test_enable(test_enable)
   );
 
   sram_window u_win_b0_m1 (
-    .clk(clk), .men(men[1]), .wen(wen[1]), .ren(ren[1]), .addr(addr[1]), .din(din), .bm(bm),
+    .clk(clk), .rst_n(rst_n), .men(men[1]), .wen(wen[1]), .ren(ren[1]), .addr(addr[1]), .din(din), .bm(bm),
     .q(q[1]), .q_all0(q_all0[1]), .q_all1(q_all1[1]),
     .bist_en(bist_en), .bist_men(bist_men[1]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_data(bist_data)
+    .bist_addr(bist_addr), .bist_data(bist_data), .test_enable(test_enable)
   );
 
   sram_window u_win_b0_m2 (
-    .clk(clk), .men(men[2]), .wen(wen[2]), .ren(ren[2]), .addr(addr[2]), .din(din), .bm(bm),
+    .clk(clk), .rst_n(rst_n), .men(men[2]), .wen(wen[2]), .ren(ren[2]), .addr(addr[2]), .din(din), .bm(bm),
     .q(q[2]), .q_all0(q_all0[2]), .q_all1(q_all1[2]),
     .bist_en(bist_en), .bist_men(bist_men[2]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_data(bist_data)
+    .bist_addr(bist_addr), .bist_data(bist_data), .test_enable(test_enable)
   );
 
   sram_window u_win_b1_m0 (
-    .clk(clk), .men(men[3]), .wen(wen[3]), .ren(ren[3]), .addr(addr[3]), .din(din), .bm(bm),
+    .clk(clk), .rst_n(rst_n), .men(men[3]), .wen(wen[3]), .ren(ren[3]), .addr(addr[3]), .din(din), .bm(bm),
     .q(q[3]), .q_all0(q_all0[3]), .q_all1(q_all1[3]),
     .bist_en(bist_en), .bist_men(bist_men[3]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_data(bist_data)
+    .bist_addr(bist_addr), .bist_data(bist_data), .test_enable(test_enable)
   );
 
   sram_window u_win_b1_m1 (
-    .clk(clk), .men(men[4]), .wen(wen[4]), .ren(ren[4]), .addr(addr[4]), .din(din), .bm(bm),
+    .clk(clk), .rst_n(rst_n), .men(men[4]), .wen(wen[4]), .ren(ren[4]), .addr(addr[4]), .din(din), .bm(bm),
     .q(q[4]), .q_all0(q_all0[4]), .q_all1(q_all1[4]),
     .bist_en(bist_en), .bist_men(bist_men[4]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_data(bist_data)
+    .bist_addr(bist_addr), .bist_data(bist_data), .test_enable(test_enable)
   );
 
   sram_window u_win_b1_m2 (
-    .clk(clk), .men(men[5]), .wen(wen[5]), .ren(ren[5]), .addr(addr[5]), .din(din), .bm(bm),
+    .clk(clk), .rst_n(rst_n), .men(men[5]), .wen(wen[5]), .ren(ren[5]), .addr(addr[5]), .din(din), .bm(bm),
     .q(q[5]), .q_all0(q_all0[5]), .q_all1(q_all1[5]),
     .bist_en(bist_en), .bist_men(bist_men[5]), .bist_wen(bist_wen), .bist_ren(bist_ren),
-    .bist_addr(bist_addr), .bist_data(bist_data)
+    .bist_addr(bist_addr), .bist_data(bist_data), .test_enable(test_enable)
   );
 
   // READ SELECT

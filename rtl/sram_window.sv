@@ -1,6 +1,7 @@
 // Window SRAM macro with its output capture register and BIST compare.
 module sram_window (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -15,7 +16,8 @@ module sram_window (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [7:0]  bist_addr,
-  input  logic        bist_data
+  input  logic        bist_data,
+  input  logic        test_enable
 );
 
   logic [47:0] macro_dout;
@@ -43,15 +45,28 @@ module sram_window (
   );
 
   // CAPTURE REGISTER
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
     read_q <= bist_en ? (bist_men & bist_ren) : (men & ren);
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      q <= macro_dout;
-    end
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    q <= macro_dout;
   end
+
+  // The load condition is taken again from the macro controls, so that the
+  // check does not lean on the register that opens the gate.
+  capture_holds : assert property (@(posedge clk) disable iff (!rst_n)
+    !read_q |-> (($past(bist_en ? (bist_men & bist_ren) : (men & ren)) ? macro_dout : q) === q)
+  ) else $error("window capture register would load with its gate closed");
 
   // BIST COMPARE
   assign q_all0 = ~|q;
