@@ -13,6 +13,7 @@ module ahb_regs (
   output logic        ahb_hreadyout,
   output logic [31:0] ahb_hrdata,
   output logic        ahb_hresp,
+  input  logic        test_enable,
 
   // CORE DOMAIN
   input  logic        core_clk,
@@ -93,22 +94,54 @@ module ahb_regs (
   logic [11:0] gain_a;
   logic [11:0] gain_b;
 
-  assign write_done = phase_valid & phase_write & fabric_rst_n;
-  assign gain_write = write_done & ((phase_word == WORD_GAIN_A) | (phase_word == WORD_GAIN_B));
+  logic        gain_a_write;
+  logic        gain_b_write;
+  logic        gain_a_clk;
+  logic        gain_b_clk;
 
-  always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
+  assign write_done = phase_valid & phase_write & fabric_rst_n;
+  assign gain_a_write = write_done & (phase_word == WORD_GAIN_A);
+  assign gain_b_write = write_done & (phase_word == WORD_GAIN_B);
+  assign gain_write = gain_a_write | gain_b_write;
+
+  // Gates of registers with a reset are also open during the reset. A
+  // simulation that starts with the reset already low sees no reset edge, so
+  // the reset takes effect only at clock edges.
+  clock_gate u_gain_a_gate (
+    .clk         (fabric_clk),
+    .enable      (gain_a_write | ~fabric_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (gain_a_clk)
+  );
+
+  clock_gate u_gain_b_gate (
+    .clk         (fabric_clk),
+    .enable      (gain_b_write | ~fabric_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (gain_b_clk)
+  );
+
+  always_ff @(posedge gain_a_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
       gain_a <= GAIN_DEFAULT;
-      gain_b <= GAIN_DEFAULT;
-    end else if (write_done) begin
-      if (phase_word == WORD_GAIN_A) begin
-        gain_a <= ahb_hwdata[11:0];
-      end
-      if (phase_word == WORD_GAIN_B) begin
-        gain_b <= ahb_hwdata[11:0];
-      end
+    end else begin
+      gain_a <= ahb_hwdata[11:0];
     end
   end
+
+  always_ff @(posedge gain_b_clk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
+      gain_b <= GAIN_DEFAULT;
+    end else begin
+      gain_b <= ahb_hwdata[11:0];
+    end
+  end
+
+  gain_a_holds : assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n)
+    !gain_a_write |-> ((write_done && phase_word == WORD_GAIN_A) ? ahb_hwdata[11:0] : gain_a) == gain_a);
+
+  gain_b_holds : assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n)
+    !gain_b_write |-> ((write_done && phase_word == WORD_GAIN_B) ? ahb_hwdata[11:0] : gain_b) == gain_b);
 
   // GAIN HANDSHAKE, FABRIC SIDE
   logic        gain_req;
@@ -145,12 +178,22 @@ module ahb_regs (
     end
   end
 
-  always_ff @(posedge fabric_clk) begin
-    if (gain_start) begin
-      send_a <= gain_a;
-      send_b <= gain_b;
-    end
+  logic send_clk;
+
+  clock_gate u_send_gate (
+    .clk         (fabric_clk),
+    .enable      (gain_start),
+    .test_enable (test_enable),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    send_a <= gain_a;
+    send_b <= gain_b;
   end
+
+  send_holds : assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n)
+    !gain_start |-> ((gain_idle && gain_pending) ? {gain_a, gain_b} : {send_a, send_b}) === {send_a, send_b});
 
   // GAIN HANDSHAKE, CORE SIDE
   logic gain_req_core;
@@ -171,17 +214,35 @@ module ahb_regs (
     if (!core_rst_n) begin
       gain_ack <= 1'b0;
       resend <= 1'b1;
-      gains_a <= GAIN_DEFAULT;
-      gains_b <= GAIN_DEFAULT;
     end else begin
       gain_ack <= gain_req_core;
       if (gain_take) begin
         resend <= 1'b0;
-        gains_a <= send_a;
-        gains_b <= send_b;
       end
     end
   end
+
+  logic take_clk;
+
+  clock_gate u_take_gate (
+    .clk         (core_clk),
+    .enable      (gain_take | ~core_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      gains_a <= GAIN_DEFAULT;
+      gains_b <= GAIN_DEFAULT;
+    end else begin
+      gains_a <= send_a;
+      gains_b <= send_b;
+    end
+  end
+
+  take_holds : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !gain_take |-> ((gain_req_core && !gain_ack) ? {send_a, send_b} : {gains_a, gains_b}) === {gains_a, gains_b});
 
   sync_2ff u_gain_ack_sync (
     .clk   (fabric_clk),
@@ -231,11 +292,24 @@ module ahb_regs (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (status_take) begin
-      status_snapshot <= {bist_active, locked, seed_amp_b, seed_amp_a, noise_scale, frame_errors, seg_count};
-    end
+  logic                   snapshot_clk;
+  logic [STATUS_BITS-1:0] status_now;
+
+  assign status_now = {bist_active, locked, seed_amp_b, seed_amp_a, noise_scale, frame_errors, seg_count};
+
+  clock_gate u_snapshot_gate (
+    .clk         (core_clk),
+    .enable      (status_take),
+    .test_enable (test_enable),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    status_snapshot <= status_now;
   end
+
+  snapshot_holds : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !status_take |-> ((status_req_core && !status_ack) ? status_now : status_snapshot) === status_snapshot);
 
   sync_2ff u_status_ack_sync (
     .clk   (fabric_clk),
@@ -244,13 +318,28 @@ module ahb_regs (
     .q     (status_ack_fabric)
   );
 
-  always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
+  logic status_copy_enable;
+  logic copy_clk;
+
+  assign status_copy_enable = status_req & status_ack_fabric;
+
+  clock_gate u_copy_gate (
+    .clk         (fabric_clk),
+    .enable      (status_copy_enable | ~fabric_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
       status_copy <= '0;
-    end else if (status_req & status_ack_fabric) begin
+    end else begin
       status_copy <= status_snapshot;
     end
   end
+
+  copy_holds : assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n)
+    !status_copy_enable |-> ((status_req && status_ack_fabric) ? status_snapshot : status_copy) === status_copy);
 
   // READ DATA
   logic [31:0] read_value;

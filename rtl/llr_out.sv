@@ -4,6 +4,7 @@ module llr_out
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             stop,            // BIST asks the function to stop
   input  logic             clear,
   output logic             idle,
@@ -64,13 +65,25 @@ module llr_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      symbol <= '0;
-    end else if (issue) begin
-      symbol <= symbol + 11'd1;
-    end
+  // symbol counter
+  logic symbol_enable;
+  logic symbol_clk;
+
+  assign symbol_enable = start | issue;
+
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (symbol_enable),
+    .test_enable (test_enable),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
+    symbol <= start ? 11'd0 : symbol + 11'd1;
   end
+
+  symbol_holds : assert property (@(posedge clk) disable iff (!rst_n)
+    !symbol_enable |-> (start ? 11'd0 : issue ? symbol + 11'd1 : symbol) === symbol);
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -86,10 +99,36 @@ module llr_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    rd_bank <= read_bank;
+  // The index follows the symbol counter one edge later. Its flag is set in
+  // reset so that the index also takes a counter that was never started.
+  logic symbol_moved;
+  logic index_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_moved <= 1'b1;
+    end else begin
+      symbol_moved <= symbol_enable;
+    end
+  end
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (symbol_moved),
+    .test_enable (test_enable),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     rd_index <= symbol;
   end
+
+  always_ff @(posedge clk) begin
+    rd_bank <= read_bank;
+  end
+
+  index_holds : assert property (@(posedge clk) disable iff (!rst_n)
+    !symbol_moved |-> symbol === rd_index);
 
   // SCALING PIPELINE
   // stage 1 and 2 follow the macro read, 3 holds the word, 4 the products, 5 the LLRs
@@ -128,22 +167,91 @@ module llr_out
     end
   end
 
-  // the data stages load every cycle and the valid bits qualify them
-  always_ff @(posedge clk) begin
+  // WORD STAGE
+  // The table port returns zero in the cycle after its last word, and the
+  // word registers take that zero too. Their gate therefore follows the table
+  // reads themselves, which a clear does not cancel, and stays open through
+  // reset.
+  logic [3:1] fetch;
+  logic       word_enable;
+  logic       word_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch <= '1;
+    end else begin
+      fetch <= {fetch[2:1], rd_en};
+    end
+  end
+
+  assign word_enable = fetch[2] | fetch[3];
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     word_label <= rd_word[5:0];
     word_gap <= rd_word[59:6];
     word_scale <= scale[stage_bank[2]];
+  end
+
+  word_holds : assert property (@(posedge clk) disable iff (!rst_n)
+    !word_enable |-> rd_word[59:0] === {word_gap, word_label});
+
+  // PRODUCT STAGE
+  logic product_enable;
+  logic product_clk;
+
+  assign product_enable = stage_valid[3];
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_label <= word_label;
     for (int field = 0; field < 6; field++) begin
       product_high[field] <= 17'(word_gap[field]) * 17'(word_scale[15:8]);
       product_low[field] <= 9'((17'(word_gap[field]) * 17'(word_scale[7:0])) >> 8);
+    end
+  end
+
+  // products take only a scale loaded at the edge before
+  scale_fresh : assert property (@(posedge clk) disable iff (!rst_n)
+    product_enable |-> $past(word_enable));
+
+  // LLR STAGE
+  logic llr_enable;
+  logic llr_clk;
+
+  assign llr_enable = stage_valid[4];
+
+  clock_gate u_llr_gate (
+    .clk         (clk),
+    .enable      (llr_enable),
+    .test_enable (test_enable),
+    .gated_clk   (llr_clk)
+  );
+
+  always_ff @(posedge llr_clk) begin
+    for (int field = 0; field < 6; field++) begin
       llr[8 * field +: 8] <= {product_label[field],
                               product[field][16:14] != '0 ? 7'd127 : product[field][13:7]};
     end
   end
 
+  product_fresh : assert property (@(posedge clk) disable iff (!rst_n)
+    llr_enable |-> $past(product_enable));
+
   // OUTPUT BUFFER
-  logic [DEPTH-1:0][48:0] buffer;
+  logic [48:0]            buffer [DEPTH];
   logic [2:0]             write_pointer;
   logic [2:0]             read_pointer;
   logic                   push;
@@ -178,10 +286,32 @@ module llr_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      buffer[write_pointer] <= {stage_last[LATENCY], llr};
+  llr_fresh : assert property (@(posedge clk) disable iff (!rst_n)
+    push |-> $past(llr_enable));
+
+  // buffer entries
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        entry_enable;
+    logic        entry_clk;
+    logic [48:0] beat;
+
+    assign entry_enable = push && write_pointer == 3'(entry);
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat <= {stage_last[LATENCY], llr};
     end
+
+    assign buffer[entry] = beat;
+
+    entry_holds : assert property (@(posedge clk) disable iff (!rst_n)
+      !entry_enable |-> ((push && write_pointer == 3'(entry)) ? {stage_last[LATENCY], llr} : beat) === beat);
   end
 
   // the beat already valid stays through a BIST stop and clear until it is accepted
@@ -199,20 +329,34 @@ module llr_out
     end
   end
 
+  // output beat
+  // The gate is also open during reset for tlast. A simulation that starts
+  // with the reset already low sees no reset edge, so the reset takes effect
+  // only at clock edges.
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (pop | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
   // tlast is reset so that no control output is unknown after reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tlast <= 1'b0;
-    end else if (pop) begin
+    end else begin
       m_axis_tlast <= buffer[read_pointer][48];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      m_axis_tdata <= buffer[read_pointer][47:0];
-    end
+  always_ff @(posedge output_clk) begin
+    m_axis_tdata <= buffer[read_pointer][47:0];
   end
+
+  output_holds : assert property (@(posedge clk) disable iff (!rst_n)
+    !pop |-> (pop ? buffer[read_pointer] : {m_axis_tlast, m_axis_tdata}) === {m_axis_tlast, m_axis_tdata});
 
   // A beat held through a clear belongs to a segment that no longer owns its
   // table bank, so its acceptance must not release anything.

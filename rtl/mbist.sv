@@ -2,6 +2,7 @@
 module mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        start,
   output logic        bist_req,
   input  logic        func_idle,
@@ -32,6 +33,24 @@ module mbist (
 
   bist_state_t state;
 
+  // CONTROLLER CLOCK
+  // The controller is clocked from the start pulse until it is back in IDLE.
+  // The start pulse must open the gate as well, since IDLE is left at that
+  // edge. The gate is also open during reset, because a simulation that
+  // starts with the reset already low sees no reset edge and applies the
+  // reset only at clock edges.
+  logic controller_enable;
+  logic controller_clk;
+
+  assign controller_enable = start | (state != IDLE);
+
+  clock_gate u_controller_gate (
+    .clk         (clk),
+    .enable      (controller_enable | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (controller_clk)
+  );
+
   // MARCH POINTER
   logic [2:0] element;        // 0 to 5, March C- element
   logic [8:0] address;
@@ -50,7 +69,7 @@ module mbist (
   assign element_done = address_done & (descending ? (address == 9'd0) : (address == 9'd511));
   assign march_done = element_done & (element == 3'd5);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       element <= 3'd0;
       address <= 9'd0;
@@ -90,7 +109,7 @@ module mbist (
 
   // The enable of the macros changes only between two edges at which
   // neither port accesses them, as the macro datasheet requires.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       bist_req <= 1'b0;
@@ -148,7 +167,7 @@ module mbist (
   logic window_men;
   logic table_men;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_men <= 1'b0;
       table_men <= 1'b0;
@@ -186,7 +205,7 @@ module mbist (
   logic [11:0] compare_mask;
   logic [11:0] mismatch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_sampled <= 1'b0;
       read_captured <= 1'b0;
@@ -199,10 +218,22 @@ module mbist (
   end
 
   // bit 1 window macros read, bit 0 expected data
+  // The pipe is reset because the closed gate would otherwise keep its
+  // power-up value until the first run.
+  always_ff @(posedge controller_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_pipe[0] <= '0;
+      expect_pipe[1] <= '0;
+      expect_pipe[2] <= '0;
+    end else begin
+      expect_pipe[0] <= {window_men, bist_data};
+      expect_pipe[1] <= expect_pipe[0];
+      expect_pipe[2] <= expect_pipe[1];
+    end
+  end
+
+  // the capture registers also change on functional reads
   always_ff @(posedge clk) begin
-    expect_pipe[0] <= {window_men, bist_data};
-    expect_pipe[1] <= expect_pipe[0];
-    expect_pipe[2] <= expect_pipe[1];
     all0_seen <= q_all0;
     all1_seen <= q_all1;
   end
@@ -210,14 +241,24 @@ module mbist (
   assign compare_mask = {{6{1'b1}}, {6{expect_pipe[2][1]}}};
   assign mismatch = expect_pipe[2][0] ? ~all1_seen : ~all0_seen;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
-    end else if (state == IDLE & start_rise) begin
-      fail <= '0;
-    end else if (read_compare) begin
-      fail <= fail | (mismatch & compare_mask);
+    end else begin
+      fail <= (state == IDLE & start_rise) ? '0 : fail | (mismatch & compare_mask & {12{read_compare}});
     end
   end
+
+  // CHECKS
+  // In IDLE without a start the controller keeps all its registers.
+  controller_holds : assert property (@(posedge clk) disable iff (!rst_n)
+    !controller_enable |-> state == IDLE && !start_rise
+      && {element, address, second_op} == '0
+      && {window_men, table_men, bist_wen, bist_ren} == '0
+      && {read_sampled, read_captured, read_compare} == {bist_ren & table_men, read_sampled, read_captured}
+      && expect_pipe[0] == {window_men, bist_data}
+      && expect_pipe[1] == expect_pipe[0]
+      && expect_pipe[2] == expect_pipe[1]
+      && (read_compare ? fail | (mismatch & compare_mask) : fail) == fail);
 
 endmodule

@@ -118,6 +118,7 @@ module porrima
   mbist u_mbist (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
+    .test_enable(scan_en),
     .start      (mbist_start),
     .bist_req   (bist_req),
     .func_idle  (func_idle),
@@ -158,6 +159,7 @@ module porrima
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
+    .test_enable   (scan_en),
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
     .gains_a       (gains_a_reg),
@@ -286,6 +288,7 @@ module porrima
   segment_ctrl u_segment (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .test_enable   (scan_en),
     .stop          (bist_req),
     .clear         (bist_clear),
     .idle          (segment_idle),
@@ -489,6 +492,7 @@ module porrima
   llr_out u_llr (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .test_enable   (scan_en),
     .stop          (bist_req),
     .clear         (bist_clear),
     .idle          (readout_idle),

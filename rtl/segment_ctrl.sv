@@ -4,6 +4,7 @@ module segment_ctrl
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        stop,              // BIST asks the function to stop
   input  logic        clear,
@@ -93,16 +94,28 @@ module segment_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      tick <= '0;
-      symbol <= '0;
-    end else begin
-      tick <= tick + 2'd1;
-      if (issue) begin
-        symbol <= symbol + 11'd1;
-      end
-    end
+    tick <= start ? 2'd0 : tick + 2'd1;
   end
+
+  // symbol counter
+  logic symbol_enable;
+  logic symbol_clk;
+
+  assign symbol_enable = start | issue;
+
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (symbol_enable),
+    .test_enable (test_enable),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
+    symbol <= start ? 11'd0 : symbol + 11'd1;
+  end
+
+  symbol_holds : assert property (@(posedge clk) disable iff (!rst_n)
+    !symbol_enable |-> (start ? 11'd0 : issue ? symbol + 11'd1 : symbol) === symbol);
 
   // segment start: seeds and gains stay valid from the seed load on
   always_ff @(posedge clk or negedge rst_n) begin
@@ -118,14 +131,25 @@ module segment_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      segment_bank <= next_window;
-      table_bank <= next_table;
-      gains_a <= gains_a_in;
-      gains_b <= gains_b_in;
-    end
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    segment_bank <= next_window;
+    table_bank <= next_table;
+    gains_a <= gains_a_in;
+    gains_b <= gains_b_in;
   end
+
+  start_holds : assert property (@(posedge clk) disable iff (!rst_n)
+    !start |-> (start ? {next_window, next_table, gains_a_in, gains_b_in} : {segment_bank, table_bank, gains_a, gains_b})
+               === {segment_bank, table_bank, gains_a, gains_b});
 
   // pending from the last trailing pilot until the last data word is read
   always_ff @(posedge clk or negedge rst_n) begin
@@ -191,19 +215,62 @@ module segment_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The read address follows the symbol counter one edge later. Its flag is
+  // set in reset so that the address also takes a counter that was never
+  // started.
+  logic symbol_moved;
+  logic address_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_moved <= 1'b1;
+    end else begin
+      symbol_moved <= symbol_enable;
+    end
+  end
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (symbol_moved),
+    .test_enable (test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     rd_addr <= word[7:0];
     rd_half <= symbol[0];
     rd_symbol <= symbol;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  address_holds : assert property (@(posedge clk) disable iff (!rst_n)
+    !symbol_moved |-> {word[7:0], symbol[0], symbol} === {rd_addr, rd_half, rd_symbol});
+
+  // SEGMENT COUNT
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = last_issue && !stop && !clear;
+
+  // The gate is also open during reset. A simulation that starts with the
+  // reset already low sees no reset edge, so the reset takes effect only at
+  // clock edges.
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_count <= '0;
-    end else if (last_issue && !stop && !clear) begin
+    end else begin
       segment_count <= segment_count + 16'd1;
     end
   end
+
+  count_holds : assert property (@(posedge clk) disable iff (!rst_n)
+    !count_enable |-> ((last_issue && !stop && !clear) ? segment_count + 16'd1 : segment_count) == segment_count);
 
   assign idle = !active && drained && !seed_load && rd_en == '0;
 
