@@ -72,7 +72,7 @@ module noise_estimator
   end
 
   count_holds : assert property (@(posedge clk) disable iff (!rst_n)
-    !count_load |-> ((clear || seed_load) ? 11'd0 : dec_valid ? count + 11'd1 : count) == count);
+    !count_load |-> ((clear || seed_load) ? 11'd0 : dec_valid ? count + 11'd1 : count) === count);
 
   assign low_load = seed_load | dec_valid;
 
@@ -88,7 +88,7 @@ module noise_estimator
   end
 
   low_holds : assert property (@(posedge clk) disable iff (!rst_n)
-    !low_load |-> (seed_load ? 16'd0 : dec_valid ? low_next[15:0] : sum_low) == sum_low);
+    !low_load |-> (seed_load ? 16'd0 : dec_valid ? low_next[15:0] : sum_low) === sum_low);
 
   // The upper half is written in every cycle, so it stays on the free clock.
   always_ff @(posedge clk) begin
@@ -154,7 +154,7 @@ module noise_estimator
 
   start_holds : assert property (@(posedge clk) disable iff (!rst_n)
     !start_load |-> (sum_final ? {(sum == '0) ? 27'd1 : sum, table_bank} : {divisor, divide_bank})
-                    == {divisor, divide_bank});
+                    === {divisor, divide_bank});
 
   assign divide_load = sum_final | dividing;
 
@@ -182,7 +182,7 @@ module noise_estimator
                       : dividing ? {bit_index - 5'd1, difference[28] ? trial[26:0] : difference[26:0],
                                     quotient[30:0], ~difference[28]}
                       : {bit_index, remainder, quotient})
-                     == {bit_index, remainder, quotient});
+                     === {bit_index, remainder, quotient});
 
   // SCALE PER TABLE BANK
   logic [15:0] result;
@@ -225,7 +225,7 @@ module noise_estimator
   end
 
   result_holds : assert property (@(posedge clk) disable iff (!rst_n)
-    !result_load |-> (!clear && done ? result : noise_scale) == noise_scale);
+    !result_load |-> (!clear && done ? result : noise_scale) === noise_scale);
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic [15:0] bank_scale;
@@ -248,7 +248,7 @@ module noise_estimator
     assign scale[bank] = bank_scale;
 
     bank_holds : assert property (@(posedge clk) disable iff (!rst_n)
-      !bank_load |-> (done && divide_bank == 1'(bank) ? result : bank_scale) == bank_scale);
+      !bank_load |-> (done && divide_bank == 1'(bank) ? result : bank_scale) === bank_scale);
   end
 
 endmodule

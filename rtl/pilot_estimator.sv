@@ -109,7 +109,7 @@ module pilot_estimator
   sums_hold : assert property (@(posedge clk) disable iff (!rst_n)
     !sum_load |-> (pilot_valid ? {sum_i_next[0], sum_q_next[0], sum_i_next[1], sum_q_next[1]}
                                : {sum_i[0], sum_q[0], sum_i[1], sum_q[1]})
-                  == {sum_i[0], sum_q[0], sum_i[1], sum_q[1]});
+                  === {sum_i[0], sum_q[0], sum_i[1], sum_q[1]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,7 +166,7 @@ module pilot_estimator
 
   sequence_holds : assert property (@(posedge clk) disable iff (!rst_n)
     !sequence_load |-> (block_done ? {5'd1, 4'd0} : running ? {step + 5'd1, iteration + 4'd1} : {step, iteration})
-                       == {step, iteration});
+                       === {step, iteration});
 
   // ROTATION, one carrier per index
   logic signed [20:0] x [2];
@@ -224,7 +224,7 @@ module pilot_estimator
   rotation_holds : assert property (@(posedge clk) disable iff (!rst_n)
     !rotate_load |-> (block_done || rotating ? {x_next[0], y_next[0], theta_next[0], x_next[1], y_next[1], theta_next[1]}
                                              : {x[0], y[0], theta[0], x[1], y[1], theta[1]})
-                     == {x[0], y[0], theta[0], x[1], y[1], theta[1]});
+                     === {x[0], y[0], theta[0], x[1], y[1], theta[1]});
 
   // LATEST ESTIMATE
   // The latest estimate leads the next window, so it is replaced only after the
@@ -352,7 +352,7 @@ module pilot_estimator
   leads_hold : assert property (@(posedge clk) disable iff (!rst_n)
     !lead_load |-> (seed_step2 || (estimate_done && !block_trailing) ? {theta[0], amp[0], theta[1], amp[1]}
                                                                      : {lead_theta[0], lead_amp[0], lead_theta[1], lead_amp[1]})
-                   == {lead_theta[0], lead_amp[0], lead_theta[1], lead_amp[1]});
+                   === {lead_theta[0], lead_amp[0], lead_theta[1], lead_amp[1]});
 
   // SEEDS PER WINDOW BANK
   logic [23:0] phi_new [2];
@@ -395,7 +395,7 @@ module pilot_estimator
       !bank_load |-> (seed_step2 && block_bank == 1'(bank)
                       ? {phi_new[1], phi_new[0], w_new[1], w_new[0], amp_new[1], amp_new[0]}
                       : {bank_phi, bank_w, bank_amp})
-                     == {bank_phi, bank_w, bank_amp});
+                     === {bank_phi, bank_w, bank_amp});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -444,6 +444,6 @@ module pilot_estimator
   end
 
   status_holds : assert property (@(posedge clk) disable iff (!rst_n)
-    !status_load |-> (seed_load ? {seed_amp_a, seed_amp_b} : {status_amp_a, status_amp_b}) == {status_amp_a, status_amp_b});
+    !status_load |-> (seed_load ? {seed_amp_a, seed_amp_b} : {status_amp_a, status_amp_b}) === {status_amp_a, status_amp_b});
 
 endmodule
