@@ -28,6 +28,121 @@ proc report_leads {stage} {
     }
 }
 
+# CLOCK NETWORK
+# The late arrival at the slow corner, derates included, which is what the
+# skew check reads
+proc arrival {name} {
+    get_property [get_pins $name] arrival_max_rise
+}
+
+proc pin_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# The output of a cell that passes the clock on, or "" at a leaf
+proc clock_output {iterm} {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^sg13g2_buf_} $master]} {
+        return X
+    }
+    if {[regexp {^sg13g2_inv_} $master]} {
+        return Y
+    }
+    if {[regexp {^sg13g2_s?lgcp_} $master] && $pin eq "CLK"} {
+        return GCLK
+    }
+    if {[regexp {^sg13g2_mux2_} $master] && $pin in {A0 A1}} {
+        return X
+    }
+    return ""
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc input_loads {net} {
+    lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }
+}
+
+# Every net of the clock trees below the given ports
+proc tree_nets {ports} {
+    set nets {}
+    set queue [lmap port $ports {[$::block findBTerm $port] getNet}]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $nets [$net getName]]} {
+            continue
+        }
+        dict set nets [$net getName] $net
+        foreach iterm [input_loads $net] {
+            set output [clock_output $iterm]
+            if {$output ne "" && [[[$iterm getInst] findITerm $output] getNet] ne "NULL"} {
+                lappend queue [[[$iterm getInst] findITerm $output] getNet]
+            }
+        }
+    }
+    dict values $nets
+}
+
+# Register clock pins of the core clock. The fabric registers behind the
+# clock multiplexer and the macros are left out.
+proc register_clock_pins {} {
+    set pins {}
+    set queue [list [[$::block findBTerm core_clk] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [input_loads $net] {
+            set master [[$iterm getInst] getMaster]
+            set output [clock_output $iterm]
+            if {$output ne "" && ![regexp {^sg13g2_mux2_} [$master getName]]} {
+                lappend queue [[[$iterm getInst] findITerm $output] getNet]
+            } elseif {$output eq "" && [$master isSequential] && ![$master isBlock]} {
+                lappend pins [pin_name $iterm]
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins {arrival $pin}]] / double([llength $pins])}
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [input_loads $net] {
+        set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+    }
+    return $worst
+}
+
+proc report_spread {stage} {
+    set latencies [lmap pin [register_clock_pins] {arrival $pin}]
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    set buffers 0
+    set worst 0.0
+    foreach net [tree_nets {core_clk fabric_clk tck}] {
+        set worst [expr {max($worst, [worst_load_slew $net])}]
+        set driver [net_driver $net]
+        incr buffers [expr {$driver ne "" && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]}]
+    }
+    puts [format "CTS %s registers %d latency %.3f to %.3f, skew %.3f; %d tree buffers, worst clock slew %.3f" \
+        $stage [llength $latencies] $low $high [expr {$high - $low}] $buffers $worst]
+}
+
 # PORT BUFFERS
 # Every port that switches meets a buffer, so its load and drive are those of
 # one known cell. Clock and constant inputs are left out.
@@ -64,16 +179,37 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    foreach pin_name {A_CLK A_BIST_CLK} {
-        set iterm [$inst findITerm $pin_name]
+    foreach pin {A_CLK A_BIST_CLK} {
+        set iterm [$inst findITerm $pin]
         if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "core_clk"} {
-            error "[$inst getName]/$pin_name is not on core_clk"
+            error "[$inst getName]/$pin is not on core_clk"
         }
         $iterm disconnect
         lappend macro_pins $iterm
-        lappend macro_pin_names [$inst getName]/$pin_name
+        lappend macro_pin_names [$inst getName]/$pin
     }
 }
+
+# CLOCK GATES
+# Each gate stands at the centre of the pins that it clocks
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set points [lmap iterm [input_loads [[$inst findITerm GCLK] getNet]] {centre [[$iterm getInst] getBBox]}]
+    if {[llength $points] == 0} {
+        continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box dx] / 2}] [expr {$y - [$box dy] / 2}]
+    $inst setPlacementStatus PLACED
+    incr gates
+}
+detailed_placement
+puts "CTS $gates clock gates at the centres of their loads"
 
 # REGISTER TREES
 # Liberty's fanout limit of 8 binds the tree, so clusters hold 8 sinks at
@@ -81,53 +217,32 @@ foreach inst [$block getInsts] {
 # tree stops on such nets.
 set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none \
+    -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
 estimate_parasitics -placement
+report_spread built
 
-# TAPS OF THE REGISTER TREE
-# The clock port and every buffer of the core clock tree above the clock
-# gates, with its output net, the slow corner arrival there and its fanout.
-# The macro branches themselves are left out. The port lets the longest
-# branches, to the far pair tables, start ahead of the tree's root buffer.
-proc collect_taps {{clock core_clk}} {
-    set timed [expr {$clock eq "core_clk"}]
-    set port [$::block findBTerm $clock]
-    set port_loads 0
-    foreach load [[$port getNet] getITerms] {
-        incr port_loads [$load isInputSignal]
-    }
-    set arrival [expr {$timed ? [pin_latency [get_ports $clock] slow] : 0.0}]
-    set taps [list [list [$port getNet] $arrival $port_loads {*}[centre [$port getBBox]]]]
-    set queue [list [$port getNet]]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-                continue
-            }
-            if {[regexp {_clock_(buffer|stage\d+)$} [$inst getName]]} {
-                continue
-            }
-            set next [[$inst findITerm X] getNet]
-            set loads 0
-            foreach load [$next getITerms] {
-                incr loads [$load isInputSignal]
-            }
-            set arrival [expr {$timed ? [pin_latency [get_pins [$inst getName]/X] slow] : 0.0}]
-            lappend taps [list $next $arrival $loads {*}[centre [$inst getBBox]]]
-            lappend queue $next
-        }
-    }
-    return $taps
+# TRIAL ROUTE
+# Placement reads a clock wire that runs round the table rows, or through the
+# crowded strip south of them, far shorter than it routes (0.1 against 0.4 pF
+# on one tree wire), and the tree builder works on that reading. The tree's
+# wires and the macro branches are therefore judged on a trial global route,
+# which the groute stage replaces.
+source flow/routing_layers.tcl
+
+proc estimate_routes {} {
+    global_connect
+    detailed_placement
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
 }
 
-# ROUTING GRID OF THE MACRO BRANCHES
-# Branches run through the rows, in 10 um squares that keep 12 um clear of
-# every macro, so that a branch to a pin behind a macro goes round it or
-# through a gap between macros instead of over it.
+# ROUTING GRID
+# Branches and moved buffers follow the rows, in 10 um squares that keep
+# 12 um clear of every macro, so that a way to a pin behind a macro goes
+# round it or through a gap between macros.
 set grid_step 10.0
 set core_box [$block getCoreArea]
 set grid_x0 [expr {[$core_box xMin] / double($dbu)}]
@@ -157,11 +272,44 @@ proc grid_cell {x y} {
     list [expr {max(0, min($::grid_columns - 1, $column))}] [expr {max(0, min($::grid_rows - 1, $row))}]
 }
 
-# Steps from one free square to the next, counted outward from a macro's
-# branch end, into the array named by field.
+proc grid_point {cell} {
+    lassign $cell column row
+    list [expr {round(($::grid_x0 + ($column + 0.5) * $::grid_step) * $::dbu)}] \
+        [expr {round(($::grid_y0 + ($row + 0.5) * $::grid_step) * $::dbu)}]
+}
+
+# The square nearest to a given one that passes a test
+proc nearest_cell {cell test} {
+    lassign $cell column row
+    for {set radius 0} {$radius <= 100} {incr radius} {
+        for {set x [expr {$column - $radius}]} {$x <= $column + $radius} {incr x} {
+            foreach y [lsort -unique [list [expr {$row - $radius}] [expr {$row + $radius}]]] {
+                if {[{*}$test $x $y]} {
+                    return [list $x $y]
+                }
+            }
+        }
+        for {set y [expr {$row - $radius + 1}]} {$y < $row + $radius} {incr y} {
+            foreach x [list [expr {$column - $radius}] [expr {$column + $radius}]] {
+                if {[{*}$test $x $y]} {
+                    return [list $x $y]
+                }
+            }
+        }
+    }
+    error "no free square near $column,$row"
+}
+
+proc free {x y} {
+    expr {$x >= 0 && $y >= 0 && $x < $::grid_columns && $y < $::grid_rows && ![info exists ::blocked($x,$y)]}
+}
+
+# Steps from one free square to the next, counted outward from the free
+# square nearest to a start, into the array named by field
 proc fill_distances {field start} {
     upvar #0 $field distance
     array unset distance
+    set start [nearest_cell $start free]
     lassign $start column row
     set distance($column,$row) 0
     set front [list $start]
@@ -187,27 +335,13 @@ proc fill_distances {field start} {
     }
 }
 
-# The squares from a tap back to the branch end, one per step. A tap that
-# stands on a blocked square starts from the nearest free one.
-proc branch_path {field start} {
+# The squares from a point back to the start, one per step. A point on a
+# blocked square starts from the nearest free one.
+proc grid_path {field start} {
     upvar #0 $field distance
     lassign $start column row
     if {![info exists distance($column,$row)]} {
-        set nearest ""
-        for {set radius 1} {$radius <= 3 && $nearest eq ""} {incr radius} {
-            for {set x [expr {$column - $radius}]} {$x <= $column + $radius} {incr x} {
-                for {set y [expr {$row - $radius}]} {$y <= $row + $radius} {incr y} {
-                    if {[info exists distance($x,$y)] &&
-                            ($nearest eq "" || $distance($x,$y) < $distance([lindex $nearest 0],[lindex $nearest 1]))} {
-                        set nearest [list $x $y]
-                    }
-                }
-            }
-        }
-        if {$nearest eq ""} {
-            error "no free square near $column,$row on the way to the branch end"
-        }
-        lassign $nearest column row
+        lassign [nearest_cell $start [list apply {{field x y} {info exists ${field}($x,$y)}} $field]] column row
     }
     set path [list [list $column $row]]
     while {$distance($column,$row) > 0} {
@@ -225,216 +359,377 @@ proc branch_path {field start} {
     return $path
 }
 
-# LONG TREE WIRES
-# The tree builder can feed a register group in the south strip from a
-# buffer in the band, and the wire then runs round a table macro. Placement
-# estimates such a wire far shorter than it routes (0.1 against 0.4 pF on
-# one), so the length alone decides: every tree wire of the three clocks
-# whose path round the macros is over 400 um gets sg13g2_buf_16 repeaters,
-# one every 400 um along that path.
-estimate_parasitics -placement
-set repeaters 0
-foreach tap [concat [collect_taps core_clk] [collect_taps tck] [collect_taps fabric_clk]] {
-    lassign $tap net arrival loads tap_x tap_y
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set load [$iterm getInst]
-        if {![regexp {^sg13g2_buf_} [[$load getMaster] getName]]} {
-            continue
-        }
-        fill_distances ::repeater_field [grid_cell {*}[centre [$load getBBox]]]
-        set path [branch_path ::repeater_field [grid_cell $tap_x $tap_y]]
-        set length [expr {[llength $path] * $grid_step}]
-        set count [expr {int(ceil($length / 400.0)) - 1}]
-        if {$count < 1} {
-            continue
-        }
-        set driver_net $net
-        for {set index 1} {$index <= $count} {incr index} {
-            lassign [lindex $path [expr {int(round($index * ([llength $path] - 1) / double($count + 1)))}]] column row
-            set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_repeater_$repeaters]
-            set repeater_net [odb::dbNet_create $block clock_repeater_${repeaters}_out]
-            $repeater_net setSigType CLOCK
-            [$repeater findITerm A] connect $driver_net
-            [$repeater findITerm X] connect $repeater_net
-            $repeater setLocation [expr {round(($grid_x0 + ($column + 0.5) * $grid_step) * $dbu)}] \
-                [expr {round(($grid_y0 + ($row + 0.5) * $grid_step) * $dbu)}]
-            $repeater setPlacementStatus PLACED
-            set driver_net $repeater_net
-            incr repeaters
-        }
-        $iterm disconnect
-        $iterm connect $driver_net
-        puts [format "CTS %d repeaters for %s/%s on %s, %.0f um" $count [$load getName] [[$iterm getMTerm] getName] \
-            [$net getName] $length]
-    }
+# TREE WIRES
+# A tree buffer whose loads see more than 0.16 ns of slew on the trial route
+# takes the next larger size, which keeps the extracted tree under the
+# 0.2 ns limit at the slow corner. Where even the largest buffer is too weak,
+# a lone tree buffer at the far end of the wire moves halfway along the way
+# round the macros, or else the driver moves to the middle of its loads.
+# Behind a clock gate, which has one size only, its lone buffer moves beside
+# it. No stage is ever added here, because a stage on some of a net's loads
+# puts their registers late.
+set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+
+proc movable {inst} {
+    expr {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
 }
 
-# WEAK TREE BUFFERS
-# A tree buffer whose loads see over 0.12 ns of slew at placement takes the
-# next larger buffer, so that the routed tree keeps 30 ps under the 0.2 ns
-# limit.
-set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-for {set round 1} {$round <= 3} {incr round} {
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
-    set resized 0
-    foreach tap [concat [collect_taps core_clk] [collect_taps tck] [collect_taps fabric_clk]] {
-        set net [lindex $tap 0]
-        set driver ""
-        set worst 0.0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[$iterm isInputSignal]} {
-                set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+# The loads of a net by the length of their way from a point, the farthest
+# first
+proc load_paths {net point} {
+    fill_distances ::wire_field [grid_cell {*}$point]
+    set paths [lmap iterm [input_loads $net] {
+        list $iterm [grid_path ::wire_field [grid_cell {*}[centre [$iterm getBBox]]]]
+    }]
+    lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $paths
+}
+
+proc shorten_wire {net driver} {
+    set paths [load_paths $net [centre [$driver getBBox]]]
+    set farthest [llength [lindex $paths 0 1]]
+    set load [[lindex $paths 0 0] getInst]
+    if {![movable $driver]} {
+        if {[llength $paths] > 1 || ![movable $load] || $farthest < 3} {
+            return 0
+        }
+        $load setLocation {*}[$driver getLocation]
+        $load setPlacementStatus PLACED
+        puts "CTS [$load getName] moved beside [$driver getName]"
+        return 1
+    }
+    if {$farthest * $::grid_step < 200.0} {
+        return 0
+    }
+    set far [lmap entry $paths {
+        if {[llength [lindex $entry 1]] < 0.6 * $farthest} continue
+        lindex $entry 0
+    }]
+    if {[llength $far] == 1 && [movable $load]} {
+        $load setLocation {*}[grid_point [lindex $paths 0 1 [expr {$farthest / 2}]]]
+        $load setPlacementStatus PLACED
+        puts [format "CTS %s moved halfway along %.0f um from %s" [$load getName] [expr {$farthest * $::grid_step}] [$driver getName]]
+        return 1
+    }
+    set points [lmap entry $paths {centre [[lindex $entry 0] getBBox]}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set middle [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    if {[[[$driver findITerm A] getNet] getBTerms] ne ""} {
+        return 0
+    }
+    set reach [llength [lindex [load_paths $net $middle] 0 1]]
+    if {$reach * $::grid_step > ($farthest * $::grid_step) - 100.0} {
+        return 0
+    }
+    $driver setLocation {*}[grid_point [grid_cell {*}$middle]]
+    $driver setPlacementStatus PLACED
+    puts [format "CTS %s moved to the middle of its loads, %.0f um to the farthest for %.0f" [$driver getName] \
+        [expr {$reach * $::grid_step}] [expr {$farthest * $::grid_step}]]
+    return 1
+}
+
+proc size_tree_wires {stage} {
+    estimate_routes
+    for {set round 1} {$round <= 4} {incr round} {
+        set resized 0
+        set moved 0
+        foreach net [tree_nets {core_clk fabric_clk tck}] {
+            if {[set slew [worst_load_slew $net]] <= 0.16 || [set driver [net_driver $net]] eq ""} {
+                continue
+            }
+            set master [[$driver getMaster] getName]
+            if {[dict exists $::larger $master]} {
+                $driver swapMaster [$::db findMaster [dict get $::larger $master]]
+                incr resized
+            } elseif {[shorten_wire $net $driver]} {
+                incr moved
+            } else {
+                puts [format "CTS %s: %s keeps %.3f ns of slew" $stage [$net getName] $slew]
             }
         }
-        if {$driver eq "" || $worst <= 0.12 || ![dict exists $larger [[$driver getMaster] getName]]} {
-            continue
+        puts "CTS $stage round $round: $resized tree buffers resized, $moved moved"
+        if {$resized + $moved == 0} {
+            break
         }
-        $driver swapMaster [$db findMaster [dict get $larger [[$driver getMaster] getName]]]
-        incr resized
-    }
-    puts "CTS round $round: $resized tree buffers resized"
-    if {$resized == 0} {
-        break
+        estimate_routes
     }
 }
-global_connect
-detailed_placement
-estimate_parasitics -placement
+size_tree_wires registers
+report_spread sized
 
 # MACRO BRANCHES
-# Each macro's two clock pins are fed by a buffer 14 um in front of them, on
-# the side that they face. Behind it a chain of sg13g2_buf_8 reaches back to
-# a tap of the register tree, the first of them beside the tap, so that the
-# tap net only gains one load next to its driver. The chain has enough
-# buffers to bring the pins to the lead, and at least one every 400 um, so
-# that no wire of a branch is longer than 400 um and the macro clock pins
-# keep their slew at every corner. A buffer takes about 0.17 ns at the slow
+# A branch feeds the buffer in front of a macro's clock pins from a tap of
+# the register tree, through a chain of sg13g2_buf_16 along the grid, one
+# every 600 um. The first stands beside the tap, so that the tap net only
+# gains one load where it already has one, and a buffer within 100 um of its
+# tap hangs on the tap net itself. A stage takes about 0.14 ns at the slow
 # corner.
-set stage_length 400.0
-set stage_delay 0.17
+set stage_length 600.0
+set stage_delay 0.14
+set branch_ends {}
 
-proc fewest_buffers {length} {
-    expr {int(ceil($length / $::stage_length)) + 1}
+proc fewest_stages {length} {
+    expr {$length <= 100.0 ? 0 : int(ceil($length / $::stage_length))}
 }
 
-# Picks the tap and the chain length that bring a macro's pins nearest to
-# the lead ahead of the register mean, for a given delay per buffer. Taps
-# keep at most 8 loads, the branches that they already feed included.
-proc pick_tap {macro taps delay added} {
-    set target [expr {$::register_mean - [lead_target $macro]}]
-    set best ""
-    foreach tap $taps {
-        lassign $tap net arrival loads tap_x tap_y
-        set length [branch_length $macro $tap_x $tap_y]
-        if {[dict exists $added [$net getName]]} {
-            incr loads [dict get $added [$net getName]]
-        }
-        if {$length eq "" || $loads >= 8} {
-            continue
-        }
-        set buffers [expr {max([fewest_buffers $length], int(round(($target - $arrival) / $delay)))}]
-        set cost [expr {abs($target - $arrival - $buffers * $delay)}]
-        if {$best eq "" || $cost < [lindex $best 0] - 0.005 || ($cost < [lindex $best 0] + 0.005 && $buffers < [lindex $best 6])} {
-            set best [list $cost $net $arrival $length $tap_x $tap_y $buffers]
+# A tap is the driver of a core clock net or one of its loads, with the
+# arrival there. Only buffer nets above the clock gates count, with fewer
+# than 8 loads, and with no more than 0.13 ns of slew, since a trunk wire
+# near its limit has no room for more load. The clock port and the root
+# buffer's net are left out, and so are the branch chains. A branch on a net
+# near the root delays a large share of the registers a little, so such a
+# tap costs up to 0.04 ns more in the choice, and each stage 0.01 ns.
+proc collect_taps {} {
+    set taps {}
+    set port_net [[$::block findBTerm core_clk] getNet]
+    set queue [list [list $port_net 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net depth
+        set queue [lrange $queue 1 end]
+        foreach iterm [input_loads $net] {
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set next [[$inst findITerm X] getNet]
+            lappend queue [list $next [expr {$depth + 1}]]
+            if {$net eq $port_net || [regexp {_clock_(buffer|stage\d+)$} [$inst getName]]} {
+                continue
+            }
+            set loads [input_loads $next]
+            if {[llength $loads] >= 8 || [worst_load_slew $next] > 0.13} {
+                continue
+            }
+            set name [$next getName]
+            set penalty [expr {[$inst getName] eq "macro_clock_root" ? 0.0 : 0.01 * max(0, 5 - $depth)}]
+            lappend taps [list $name [arrival [$inst getName]/X] [llength $loads] {*}[centre [$inst getBBox]] $penalty]
+            foreach load $loads {
+                lappend taps [list $name [arrival [pin_name $load]] [llength $loads] {*}[centre [$load getBBox]] $penalty]
+            }
         }
     }
-    if {$best eq ""} {
-        error "no tap of the core clock tree reaches $macro"
-    }
-    return $best
+    return $taps
 }
 
-proc branch_length {macro tap_x tap_y} {
-    upvar #0 ::distance_of_$macro distance
-    lassign [grid_cell $tap_x $tap_y] column row
+proc branch_length {name x y} {
+    upvar #0 ::distance_of_$name distance
+    if {![array exists distance]} {
+        lassign [dict get $::branch_ends $name] inst
+        fill_distances ::distance_of_$name [grid_cell {*}[centre [[$::block findInst $inst] getBBox]]]
+    }
+    lassign [grid_cell $x $y] column row
     if {![info exists distance($column,$row)]} {
         return ""
     }
     expr {$distance($column,$row) * $::grid_step}
 }
 
-proc chain_of {macro} {
+# The tap and the number of stages that bring a branch end nearest to its
+# arrival, for a given delay per stage. A tap net keeps at most 8 loads, and
+# one with registers behind it takes two new branches at most in a round.
+proc pick_tap {name target taps delay added} {
+    set best ""
+    foreach tap $taps {
+        lassign $tap net tap_arrival loads x y penalty
+        if {[$::block findNet $net] eq "NULL"} {
+            continue
+        }
+        set length [branch_length $name $x $y]
+        set new [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
+        if {$length eq "" || $loads + $new >= 8 || ($new >= 2 && $penalty > 0.0)} {
+            continue
+        }
+        set stages [expr {max([fewest_stages $length], int(round(($target - $tap_arrival) / $delay)))}]
+        set cost [expr {abs($target - $tap_arrival - $stages * $delay) + $penalty + 0.01 * $stages}]
+        if {$best eq "" || $cost < [lindex $best 0] - 0.005 || ($cost < [lindex $best 0] + 0.005 && $stages < [lindex $best 5])} {
+            set best [list $cost $net $tap_arrival $x $y $stages $length]
+        }
+    }
+    if {$best eq ""} {
+        error "no tap of the core clock tree reaches $name"
+    }
+    return $best
+}
+
+proc chain_of {name} {
     set chain {}
-    set stage 1
-    while {[set inst [$::block findInst ${macro}_clock_stage$stage]] ne "NULL"} {
+    while {[set inst [$::block findInst ${name}_clock_stage[expr {[llength $chain] + 1}]]] ne "NULL"} {
         lappend chain $inst
-        incr stage
     }
     return $chain
 }
 
-# Builds the chain of the given number of buffers from a tap net to the
-# macro's pins, spread evenly along the branch, and removes the chain that
-# fed it before.
-proc hang {macro net tap_x tap_y buffers} {
-    foreach inst [chain_of $macro] {
-        set old_net [[$inst findITerm X] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $old_net
+proc end_pin {name} {
+    lassign [dict get $::branch_ends $name] inst pin
+    [$::block findInst $inst] findITerm $pin
+}
+
+# The first pin of a branch, on the tap net
+proc branch_start {name} {
+    set chain [chain_of $name]
+    expr {[llength $chain] ? [[lindex $chain end] findITerm A] : [end_pin $name]}
+}
+
+# A tree buffer left without loads goes, and so do the buffers above it that
+# then drive nothing
+proc remove_unloaded {net} {
+    while {[$net getBTerms] eq "" && [llength [input_loads $net]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+            return
+        }
+        set above [[$driver findITerm A] getNet]
+        puts "CTS [$driver getName] removed, it drives nothing"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
     }
-    set path [branch_path ::distance_of_$macro [grid_cell $tap_x $tap_y]]
-    set steps [expr {[llength $path] - 1}]
-    set stages [expr {$buffers - 1}]
-    set load [[$::block findInst ${macro}_clock_buffer] findITerm A]
+}
+
+# Replaces a branch's chain by one of the given number of stages from a tap
+# net, spread evenly along the grid
+proc hang {name net_name x y stages} {
+    set net [$::block findNet $net_name]
+    set old_net [[branch_start $name] getNet]
+    foreach inst [chain_of $name] {
+        set chain_net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $chain_net
+    }
+    set load [end_pin $name]
     if {[$load getNet] ne "NULL"} {
         $load disconnect
     }
+    branch_length $name $x $y
+    set path [grid_path ::distance_of_$name [grid_cell $x $y]]
+    set steps [expr {[llength $path] - 1}]
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        lassign [lindex $path end-[expr {int(round($stage * $steps / double($stages)))}]] column row
-        set stage_inst [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_8] ${macro}_clock_stage$stage]
-        set stage_net [odb::dbNet_create $::block ${macro}_clock_$stage]
+        set inst [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_16] ${name}_clock_stage$stage]
+        set stage_net [odb::dbNet_create $::block ${name}_clock_$stage]
         $stage_net setSigType CLOCK
-        [$stage_inst findITerm X] connect $stage_net
+        [$inst findITerm X] connect $stage_net
         $load connect $stage_net
-        set x [expr {round(($::grid_x0 + ($column + 0.5) * $::grid_step) * $::dbu)}]
-        set y [expr {round(($::grid_y0 + ($row + 0.5) * $::grid_step) * $::dbu)}]
-        $stage_inst setLocation $x $y
-        $stage_inst setPlacementStatus PLACED
-        set load [$stage_inst findITerm A]
+        $inst setLocation {*}[grid_point [lindex $path end-[expr {int(round($stage * $steps / double($stages)))}]]]
+        $inst setPlacementStatus PLACED
+        set load [$inst findITerm A]
     }
     $load connect $net
-}
-
-# The lead is 0.5 ns ahead of the register mean at the slow corner. The
-# pair tables' reads into their capture registers need at least 0.45 ns of
-# it at 135 MHz, and the lead moves by up to 0.07 ns between the tree and the
-# routed layout, so their branches aim at 0.55 ns. Up to three rounds measure
-# each macro and rebuild the branches outside their window, with the delay
-# per buffer that their own branch showed.
-proc is_table {macro} {
-    string match RM_IHPSG13_1P_512x64* [[[[ord::get_db_block] findInst $macro] getMaster] getName]
-}
-
-proc lead_target {macro} {
-    expr {[is_table $macro] ? 0.55 : 0.5}
-}
-
-proc lead_accepted {macro lead} {
-    if {[is_table $macro]} {
-        return [expr {$lead >= 0.50 && $lead <= 0.62}]
+    if {$old_net ne "NULL" && $old_net ne $net} {
+        remove_unloaded $old_net
     }
-    expr {$lead >= 0.42 && $lead <= 0.58}
 }
 
-set ::clock_tree_built 1
-set register_mean [mean_clock_arrival core_clk slow]
-set taps [collect_taps]
-puts [format "CTS %d buffers in the core clock tree, register mean %.3f ns" [llength $taps] $register_mean]
+# Builds again the branches whose end arrives outside its window, with the
+# delay per stage that the branch showed. A branch is built again only if
+# the new one comes at least 0.03 ns nearer.
+proc balance_branches {label names targets windows} {
+    set taps [collect_taps]
+    set added {}
+    set rebuilt 0
+    foreach name $names target $targets window $windows {
+        set end_arrival [arrival [pin_name [end_pin $name]]]
+        lassign $window below above
+        if {$end_arrival >= $target - $below && $end_arrival <= $target + $above} {
+            continue
+        }
+        set start [branch_start $name]
+        set old_net [$start getNet]
+        set stages [llength [chain_of $name]]
+        set delay [expr {$stages ? ($end_arrival - [arrival [pin_name $start]]) / $stages : $::stage_delay}]
+        if {$old_net ne "NULL"} {
+            dict incr added [$old_net getName] -1
+        }
+        lassign [pick_tap $name $target $taps $delay $added] error net tap_arrival x y stages length
+        if {$error > abs($end_arrival - $target) - 0.03} {
+            if {$old_net ne "NULL"} {
+                dict incr added [$old_net getName]
+            }
+            puts [format "CTS %s %s at %.3f for %.3f, kept: the best tap %s at %.3f misses by %.3f" \
+                $label $name $end_arrival $target $net $tap_arrival $error]
+            continue
+        }
+        hang $name $net $x $y $stages
+        dict incr added $net
+        incr rebuilt
+        puts [format "CTS %s %s at %.3f for %.3f, to %s at %.3f, %.0f um, %d stages of %.3f ns" \
+            $label $name $end_arrival $target $net $tap_arrival $length $stages $delay]
+    }
+    return $rebuilt
+}
+
+# MACRO LEADS
+# Each macro's two clock pins are fed by a buffer 14 um in front of them, on
+# the side that they face, at the end of a branch. A window macro is
+# clocked 0.5 ns ahead of the register mean at the slow corner. The
+# pair-table reads need 0.45 ns of lead over their capture registers at
+# 135 MHz, and the skew check asks as much over the register mean, so a
+# pair-table macro is clocked 0.58 ns ahead of the earliest of its own
+# capture registers and at least 0.55 ns ahead of the mean. The lead moved
+# by up to 0.07 ns between the trial route and the extracted layout.
+proc is_table {macro} {
+    string match RM_IHPSG13_1P_512x64* [[[$::block findInst $macro] getMaster] getName]
+}
+
+# The registers that a macro's outputs drive, through buffers at most
+proc capture_pins {macro} {
+    set pins {}
+    set queue [lmap iterm [[$::block findInst $macro] getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        $iterm getNet
+    }]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [input_loads $net] {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm X] getNet]
+            } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend pins [$inst getName]/CLK
+            }
+        }
+    }
+    lsort -unique $pins
+}
+
+# The arrival at a macro's clock pins that its lead asks for
+proc macro_target {macro mean} {
+    if {![is_table $macro]} {
+        return [expr {$mean - 0.5}]
+    }
+    set capture [tcl::mathfunc::min {*}[lmap pin [dict get $::captures $macro] {arrival $pin}]]
+    expr {min($mean - 0.55, $capture - 0.58)}
+}
+
+proc report_macro_leads {stage} {
+    set mean [mean_arrival [register_clock_pins]]
+    foreach macro $::macros {
+        set pin_arrival [arrival $macro/A_CLK]
+        set line [format "CTS %s %s lead %.3f" $stage $macro [expr {$mean - $pin_arrival}]]
+        if {[is_table $macro]} {
+            set capture [tcl::mathfunc::min {*}[lmap pin [dict get $::captures $macro] {arrival $pin}]]
+            append line [format ", %.3f over its capture registers" [expr {$capture - $pin_arrival}]]
+        }
+        puts $line
+    }
+}
+
 set macros {}
+set captures {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set macro [$inst getName]
     lappend macros $macro
-    set pins [lmap name {A_CLK A_BIST_CLK} {$inst findITerm $name}]
+    if {[is_table $macro]} {
+        dict set captures $macro [capture_pins $macro]
+        if {[llength [dict get $captures $macro]] == 0} {
+            error "no capture register behind $macro"
+        }
+    }
+    set pins [lmap pin {A_CLK A_BIST_CLK} {$inst findITerm $pin}]
     lassign [centre [[lindex $pins 0] getBBox]] x y
     set facing [expr {$y > ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2 ? 1 : -1}]
     set y [expr {$y + $facing * round(14.0 * $dbu)}]
@@ -447,61 +742,86 @@ foreach inst [$block getInsts] {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    fill_distances ::distance_of_$macro [grid_cell $x $y]
+    dict set branch_ends $macro [list ${macro}_clock_buffer A]
 }
+
+# MACRO ROOT
+# Taps early enough for the far macros lie on trunk wires that are near
+# their slew limit, and a branch there puts part of the registers late. A
+# buffer beside the root buffer, on its net, therefore starts a net of its
+# own for branches. Every register lies behind the root, so this load delays
+# them all alike.
+set root [[lindex [input_loads [[$block findBTerm core_clk] getNet]] 0] getInst]
+set root_net [[$root findITerm X] getNet]
+if {[llength [input_loads $root_net]] < 8} {
+    set macro_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] macro_clock_root]
+    set macro_net [odb::dbNet_create $block macro_clock_tree]
+    $macro_net setSigType CLOCK
+    [$macro_root findITerm A] connect $root_net
+    [$macro_root findITerm X] connect $macro_net
+    $macro_root setLocation {*}[$root getLocation]
+    $macro_root setPlacementStatus PLACED
+    estimate_routes
+}
+
+# The buffer in front of the pins is taken at 0.1 ns until it is measured
+set mean [mean_arrival [register_clock_pins]]
+set taps [collect_taps]
 set added {}
 foreach macro $macros {
-    lassign [pick_tap $macro $taps $stage_delay $added] error net arrival length tap_x tap_y buffers
-    hang $macro $net $tap_x $tap_y $buffers
-    dict incr added [$net getName]
-    puts [format "CTS %s from %s at %.3f, %.0f um, %d buffers" $macro [$net getName] $arrival $length $buffers]
+    set target [expr {[macro_target $macro $mean] - 0.1}]
+    lassign [pick_tap $macro $target $taps $stage_delay $added] error net tap_arrival x y stages length
+    hang $macro $net $x $y $stages
+    dict incr added $net
+    puts [format "CTS %s from %s at %.3f, %.0f um, %d stages" $macro $net $tap_arrival $length $stages]
 }
-global_connect
-detailed_placement
 
-for {set round 1} {$round <= 3} {incr round} {
-    read_sdc $::env(SDC)
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    set register_mean [mean_clock_arrival core_clk slow]
-    set taps [collect_taps]
-    set added {}
-    set moved 0
-    foreach macro $macros {
-        set macro_arrival [pin_latency [get_pins $macro/A_CLK] slow]
-        set own_lead [expr {$register_mean - $macro_arrival}]
-        if {[lead_accepted $macro $own_lead]} {
-            continue
+# Rounds on the trial route build again the branches outside 0.42 to
+# 0.58 ns of lead, and for a table outside 0.53 to 0.61 ns, and the wires
+# are sized again. Branches load their taps and so move the mean, which a
+# second pass takes in.
+proc macro_windows {mean} {
+    set targets [lmap macro $::macros {
+        expr {[macro_target $macro $mean] - [arrival $macro/A_CLK] + [arrival ${macro}_clock_buffer/A]}
+    }]
+    set windows [lmap macro $::macros {expr {[is_table $macro] ? {0.06 0.02} : {0.08 0.08}}}]
+    list $targets $windows
+}
+
+for {set pass 1} {$pass <= 2} {incr pass} {
+    for {set round 1} {$round <= 4} {incr round} {
+        estimate_routes
+        lassign [macro_windows [mean_arrival [register_clock_pins]]] targets windows
+        if {[balance_branches "macros pass $pass round $round" $macros $targets $windows] == 0} {
+            break
         }
-        set chain [chain_of $macro]
-        set first [expr {[llength $chain] ? [lindex $chain end] : [$block findInst ${macro}_clock_buffer]}]
-        set old_net [[$first findITerm A] getNet]
-        set tap_arrival [pin_latency [get_pins [$first getName]/A] slow]
-        set delay [expr {($macro_arrival - $tap_arrival) / ([llength $chain] + 1)}]
-        dict incr added [$old_net getName] -1
-        lassign [pick_tap $macro $taps $delay $added] error net arrival length tap_x tap_y buffers
-        if {$error > abs($own_lead - [lead_target $macro]) - 0.03} {
-            dict incr added [$old_net getName]
-            continue
-        }
-        hang $macro $net $tap_x $tap_y $buffers
-        dict incr added [$net getName]
-        incr moved
-        puts [format "CTS round %d %s lead %.3f, to %s at %.3f, %.0f um, %d buffers of %.3f ns" \
-            $round $macro $own_lead [$net getName] $arrival $length $buffers $delay]
     }
-    if {$moved == 0} {
+    size_tree_wires branches
+    lassign [macro_windows [mean_arrival [register_clock_pins]]] targets windows
+    set outside 0
+    foreach macro $macros target $targets window $windows {
+        lassign $window below above
+        set end_arrival [arrival ${macro}_clock_buffer/A]
+        incr outside [expr {$end_arrival < $target - $below || $end_arrival > $target + $above}]
+    }
+    if {$outside == 0} {
         break
     }
-    global_connect
-    detailed_placement
 }
-set macro_buffers [lmap inst [$block getInsts] {
+report_macro_leads branches
+report_spread branches
+
+set branch_buffers [lmap inst [$block getInsts] {
     if {![regexp {_clock_(buffer|stage\d+)$} [$inst getName]]} continue
-    set inst
+    $inst getName
 }]
-set_dont_touch [get_cells [lmap buffer $macro_buffers {$buffer getName}]]
+set_dont_touch [get_cells $branch_buffers]
 set_dont_touch [get_cells spare_*_flop]
+
+# The trial route is dropped, and the groute stage routes afresh
+foreach net [$block getNets] {
+    $net clearGuides
+}
 
 # PORT BUDGETS BEHIND THE TREE
 read_sdc $::env(SDC)
@@ -525,6 +845,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_leads repaired
+report_spread repaired
 foreach name $macro_pin_names {
     if {[string match */A_CLK $name]} {
         puts [format "CTS lead %s slow %.3f fast %.3f" [file dirname $name] \
