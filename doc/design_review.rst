@@ -577,3 +577,19 @@ Review of the revision C plan
        registers and fails below 0.45 ns there.
      - Own skew check with a planted fault; the table reads in the worst
        paths of both grades' whole runs.
+   * - P5
+     - Three mutants in the changed lines survive the locked bench. A test
+       enable stuck at 1 on a capture gate only keeps its clock running.
+       ``clear`` stuck at 0 in the noise count's enable is hidden because
+       every ``clear`` in the bench's runs comes with a ``seed_load``,
+       which zeros the count too. ``status_req`` inverted in the enable of
+       ``status_copy`` lets the copy load while the request is low and the
+       acknowledge high, a handshake phase later, from the snapshot that the
+       core still holds, so the reads return the same word. Both reasons
+       come from reading the RTL; no simulation was made to confirm them.
+     - low
+     - None in the RTL: the bench is locked for revision C, so no test was
+       added. A bench case with ``clear`` apart from ``seed_load`` and one
+       that reads the status while a new snapshot is taken would catch the
+       second and third.
+     - Sign-off mutants on the revision C RTL (runs record *Revision C*).
