@@ -272,36 +272,43 @@ clock pins.
 The macro clock pins leave the core clock net while the register tree is
 built. Each macro then gets a branch of its own: a buffer 14 um in front of
 its two clock pins, on the side that they face, and a chain of
-``sg13g2_buf_8`` back to a tap of the register tree, the first of them
-beside the tap. The chain follows a path through the rows round the
-macros, in 10 um squares that keep 12 um clear of every macro, so a branch
-to a bank 1 table macro runs through a gap between the table macros. It has
-at least one buffer every 400 um and enough buffers to bring the pins to
-the lead, and it may start at the clock port itself, which lets the far
-table branches lead enough. Three rounds measure every macro and build
-again the window branches that lead by less than 0.42 or more than 0.58 ns,
-and the table branches outside 0.50 to 0.62 ns. The own skew check fails
-where a table clock pin leads the register mean by less than 0.45 ns at the
-slow corner, since the lead moves by up to 0.07 ns between the tree and the
-routed layout.
+``sg13g2_buf_16``, one every 600 um, back to a tap early enough for its
+lead: a tree buffer's net, or the macro root, a buffer beside the tree's
+root buffer on the same net. The chain follows a
+path through the rows round the macros, in 10 um squares that keep 12 um
+clear of every macro, so a branch to a bank 1 table macro runs through a
+gap between the table macros. Up to four rounds on the trial route
+measure every macro and build again the branches outside their window.
 
 Every clock pin is held to 200 ps at every corner
 (``set_max_transition -clock_path``). Sign-off allows 150 ps at register
 clock pins at the typical corner, and the slow corner's clock slews are
 about 1.25 times the typical ones. The cells are characterized to 2.5 ns
-and the SRAM clock pins to 0.595 ns. Placement reads a clock wire that runs
-round the table rows far shorter than it routes (0.1 against 0.4 pF on one
-tree wire), so every tree wire of the three clocks whose path round the
-macros is over 400 um gets an ``sg13g2_buf_16`` repeater every 400 um, and
-a tree buffer whose loads see over 0.12 ns at placement takes the next
-larger size. The tree is built to about 0.17 ns once routed, 30 ps under
-the limit.
+and the SRAM clock pins to 0.595 ns.
 
-On the final, the table clock pins lead the register mean by 0.526 to
-0.684 ns at the slow corner, and the worst clock pin slew is 167 ps there
-(own skew and clock-slew checks). The repeaters and the larger tree buffers
-cost register skew: the register leaves spread over 0.657 ns at the slow
-corner (1.859 to 2.516 ns, with derates), against 0.238 ns at release 1.0.
+Release 1.1 kept its tree wires under the slew limit with a repeater every
+400 um of path round the macros and by upsizing weak tree buffers, at a
+cost in register skew (0.657 ns at the slow corner, 0.238 ns at release
+1.0). Revision C builds the tree for skew instead:
+
+- Each clock gate is placed at the centre of the registers that it clocks,
+  at detailed placement and again before the tree, so that its subtree
+  starts there. The floorplan check fails a gate outside its registers' box
+  grown by 100 um.
+- The tool's tree builder balances the whole register tree, the gated
+  subtrees with their gate's delay included, from buffers alone.
+- Placement reads a clock wire that runs round the table rows far shorter
+  than it routes (0.1 against 0.4 pF on one tree wire), so the tree is
+  judged on a trial global route. A tree buffer whose loads see more than
+  0.16 ns of slew there takes the next size, or, at the largest size, is
+  moved halfway along its wire or to the middle of its loads. No stage is
+  added, because a stage on part of a net's loads puts their registers
+  late.
+- The macro branches start from one buffer beside the root buffer, so
+  their load delays every register alike. Each table macro's branch aims at
+  0.58 ns ahead of its own capture registers, found from the macro's data
+  outputs, and the own skew check fails below 0.45 ns to the earliest of
+  them. The window branches aim at 0.5 ns.
 
 At placement the modelled lead makes the macro write data look safe for
 hold (+0.001 ns at worst). The early macro clock and the hold repair after

@@ -97,7 +97,12 @@ proc repair_shift_hold {stage estimate} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -$estimate
     report_corners $stage.shift
+    # Test mode is constant in every mode, so its net from the TAP to the
+    # clock mux and reset bypasses is never timed either. Its slews are
+    # repaired with the case analysis lifted (0.81 ns at sign-off without).
+    unset_case_analysis [get_pins u_tap.scan_mode*/Q]
     repair_design -cap_margin 15 -slew_margin 15
+    set_case_analysis 1 [get_pins u_tap.scan_mode*/Q]
     repair_timing -hold -hold_margin 0.06
     detailed_placement
     estimate_parasitics -$estimate
