@@ -151,6 +151,12 @@ doc/porrima_congestion.png: $(ROUTE_DIR)/groute.def flow/routing_layers.tcl flow
 
 route-picture: doc/porrima_routed.png doc/porrima_congestion.png
 
+# The core clock tree with its gates marked, on the final
+doc/porrima_clock_tree.png: $(FINAL_DIR)/porrima.def flow/clock_tree_picture.tcl
+	FINAL_DIR=$(FINAL_DIR) $(PICTURE_GUI) flow/clock_tree_picture.tcl
+
+clock-picture: doc/porrima_clock_tree.png
+
 # SIGN-OFF
 # Everything is rebuilt to the GDS and the views, then both grades judge the
 # final, each into its own folder, and the own checks follow on it. The runs
@@ -172,7 +178,7 @@ signoff:
 clean-backend:
 	rm -rf $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
-.PHONY: spares cts groute decap droute eco fill final gds views views-commit tiles route-picture signoff \
+.PHONY: spares cts groute decap droute eco fill final gds views views-commit tiles route-picture clock-picture signoff \
 	slack-histogram \
 	tap-currents clean-backend
 
