@@ -190,55 +190,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# CLOCK GATES
-# Each gate stands at the centre of the pins that it clocks
-set gates 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
-    }
-    set points [lmap iterm [input_loads [[$inst findITerm GCLK] getNet]] {centre [[$iterm getInst] getBBox]}]
-    if {[llength $points] == 0} {
-        continue
-    }
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-    set box [$inst getBBox]
-    $inst setLocation [expr {$x - [$box dx] / 2}] [expr {$y - [$box dy] / 2}]
-    $inst setPlacementStatus PLACED
-    incr gates
-}
-detailed_placement
-puts "CTS $gates clock gates at the centres of their loads"
-
-# REGISTER TREES
-# Liberty's fanout limit of 8 binds the tree, so clusters hold 8 sinks at
-# most. Clock nets get no non-default rule, because timing repair behind the
-# tree stops on such nets.
-set_wire_rc -clock -layer Metal4
-estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none \
-    -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-estimate_parasitics -placement
-report_spread built
-
-# TRIAL ROUTE
-# Placement reads a clock wire that runs round the table rows, or through the
-# crowded strip south of them, far shorter than it routes (0.1 against 0.4 pF
-# on one tree wire), and the tree builder works on that reading. The tree's
-# wires and the macro branches are therefore judged on a trial global route,
-# which the groute stage replaces.
-source flow/routing_layers.tcl
-
-proc estimate_routes {} {
-    global_connect
-    detailed_placement
-    global_route -allow_congestion
-    estimate_parasitics -global_routing
-}
-
 # ROUTING GRID
 # Branches and moved buffers follow the rows, in 10 um squares that keep
 # 12 um clear of every macro, so that a way to a pin behind a macro goes
@@ -359,19 +310,151 @@ proc grid_path {field start} {
     return $path
 }
 
+# CLOCK GATES
+# Each gate stands at the centre of the pins that it clocks. Where that
+# centre lies on a macro, as for the LLR output buffer entries with
+# registers both north and south of the table rows, the gate goes to the
+# first free square left, right, above or below it whose ways round the
+# macros to its loads are shortest. A gate left on the far side of a macro
+# drives the way round it with its one weak size (1 ns of slew on the trial
+# route), and the tree above it follows it there.
+proc first_free {cell dx dy} {
+    lassign $cell column row
+    while {![free $column $row]} {
+        incr column $dx
+        incr row $dy
+        if {$column < 0 || $row < 0 || $column >= $::grid_columns || $row >= $::grid_rows} {
+            return ""
+        }
+    }
+    list $column $row
+}
+
+proc way_sum {start cells} {
+    fill_distances ::gate_field $start
+    set sum 0
+    foreach cell $cells {
+        incr sum [expr {[llength [grid_path ::gate_field $cell]] - 1}]
+    }
+    return $sum
+}
+
+set gates 0
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set points [lmap iterm [input_loads [[$inst findITerm GCLK] getNet]] {centre [[$iterm getInst] getBBox]}]
+    if {[llength $points] == 0} {
+        continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set cell [grid_cell $x $y]
+    if {![free {*}$cell]} {
+        set cells [lmap point $points {grid_cell {*}$point}]
+        set best ""
+        foreach {dx dy} {-1 0 1 0 0 1 0 -1} {
+            set start [first_free $cell $dx $dy]
+            if {$start eq ""} {
+                continue
+            }
+            set sum [way_sum $start $cells]
+            if {$best eq "" || $sum < [lindex $best 0]} {
+                set best [list $sum $start]
+            }
+        }
+        lassign [grid_point [lindex $best 1]] x y
+        puts [format "CTS %s off the macros at %.0f %.0f, %.0f um to its loads on average" [$inst getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[lindex $best 0] * $grid_step / [llength $cells]}]]
+        incr moved_gates
+    }
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box dx] / 2}] [expr {$y - [$box dy] / 2}]
+    $inst setPlacementStatus PLACED
+    incr gates
+}
+detailed_placement
+puts "CTS $gates clock gates at the centres of their loads, $moved_gates of them off the macros"
+
+# The tree builder moves every gate back to the centre of its loads, and one
+# that lands on a macro to wherever the rows have room, unless it is held.
+# The gates are therefore FIRM until timing repair.
+set clock_gates [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set inst
+}]
+foreach inst $clock_gates {
+    $inst setPlacementStatus FIRM
+}
+
+# REGISTER TREES
+# Liberty's fanout limit of 8 binds the tree, so clusters hold 8 sinks at
+# most. Clock nets get no non-default rule, because timing repair behind the
+# tree stops on such nets.
+set_wire_rc -clock -layer Metal4
+estimate_parasitics -placement
+#
+# The builder makes its own repeaters every 600 um, so that the tree that it
+# balances already holds the long wires round the table rows. Without them
+# the root net alone ran 2 mm to its three loads (240 ps at the slow
+# corner); every 300 um the tree was 3.5 ns deep, and the gates, which sit
+# early in it, lost a port budget (0.21 ns short from m_axis_tready).
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none \
+    -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -distance_between_buffers 600
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+report_spread built
+
+# TRIAL ROUTE
+# Placement reads a clock wire that runs round the table rows, or through the
+# crowded strip south of them, far shorter than it routes (0.1 against 0.4 pF
+# on one tree wire), and the tree builder works on that reading. The tree's
+# wires and the macro branches are therefore judged on a trial global route,
+# which the groute stage replaces.
+source flow/routing_layers.tcl
+
+proc estimate_routes {} {
+    global_connect
+    detailed_placement
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
+
 # TREE WIRES
 # A tree buffer whose loads see more than 0.16 ns of slew on the trial route
 # takes the next larger size, which keeps the extracted tree under the
 # 0.2 ns limit at the slow corner. Where even the largest buffer is too weak,
 # a lone tree buffer at the far end of the wire moves halfway along the way
-# round the macros, or else the driver moves to the middle of its loads.
+# round the macros. A gate there stays, and its driver moves halfway to it
+# instead. Otherwise the driver moves to the middle of its loads.
 # Behind a clock gate, which has one size only, its lone buffer moves beside
 # it. No stage is ever added here, because a stage on some of a net's loads
 # puts their registers late.
+#
+# A buffer moves once at most. The rules above otherwise pull the buffer
+# behind a gate to the gate and back to its loads in turn, and the sized
+# tree is left in whichever state came last. A load of the root buffer never
+# moves toward its own loads, because the root net, already driven by the
+# largest size, then broke the slew limit (0.46 ns).
 set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set moved_buffers {}
 
 proc movable {inst} {
     expr {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
+}
+
+proc moved {inst} {
+    dict exists $::moved_buffers [$inst getName]
+}
+
+proc move_buffer {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set ::moved_buffers [$inst getName] 1
 }
 
 # The loads of a net by the length of their way from a point, the farthest
@@ -389,11 +472,10 @@ proc shorten_wire {net driver} {
     set farthest [llength [lindex $paths 0 1]]
     set load [[lindex $paths 0 0] getInst]
     if {![movable $driver]} {
-        if {[llength $paths] > 1 || ![movable $load] || $farthest < 3} {
+        if {[llength $paths] > 1 || ![movable $load] || [moved $load] || $farthest < 3} {
             return 0
         }
-        $load setLocation {*}[$driver getLocation]
-        $load setPlacementStatus PLACED
+        move_buffer $load {*}[$driver getLocation]
         puts "CTS [$load getName] moved beside [$driver getName]"
         return 1
     }
@@ -404,10 +486,18 @@ proc shorten_wire {net driver} {
         if {[llength [lindex $entry 1]] < 0.6 * $farthest} continue
         lindex $entry 0
     }]
-    if {[llength $far] == 1 && [movable $load]} {
-        $load setLocation {*}[grid_point [lindex $paths 0 1 [expr {$farthest / 2}]]]
-        $load setPlacementStatus PLACED
+    if {[llength $far] == 1 && [movable $load] && ![moved $load]} {
+        move_buffer $load {*}[grid_point [lindex $paths 0 1 [expr {$farthest / 2}]]]
         puts [format "CTS %s moved halfway along %.0f um from %s" [$load getName] [expr {$farthest * $::grid_step}] [$driver getName]]
+        return 1
+    }
+    set feed [[$driver findITerm A] getNet]
+    set source [net_driver $feed]
+    set held [expr {[moved $driver] || [$feed getBTerms] ne "" || ![movable $source]
+        || [[[$source findITerm A] getNet] getBTerms] ne ""}]
+    if {[llength $far] == 1 && !$held} {
+        move_buffer $driver {*}[grid_point [lindex $paths 0 1 [expr {$farthest / 2}]]]
+        puts [format "CTS %s moved halfway along %.0f um to %s" [$driver getName] [expr {$farthest * $::grid_step}] [$load getName]]
         return 1
     }
     set points [lmap entry $paths {centre [[lindex $entry 0] getBBox]}]
@@ -415,15 +505,14 @@ proc shorten_wire {net driver} {
     set ys [lmap point $points {lindex $point 1}]
     set middle [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
-    if {[[[$driver findITerm A] getNet] getBTerms] ne ""} {
+    if {$held} {
         return 0
     }
     set reach [llength [lindex [load_paths $net $middle] 0 1]]
     if {$reach * $::grid_step > ($farthest * $::grid_step) - 100.0} {
         return 0
     }
-    $driver setLocation {*}[grid_point [grid_cell {*}$middle]]
-    $driver setPlacementStatus PLACED
+    move_buffer $driver {*}[grid_point [nearest_cell [grid_cell {*}$middle] free]]
     puts [format "CTS %s moved to the middle of its loads, %.0f um to the farthest for %.0f" [$driver getName] \
         [expr {$reach * $::grid_step}] [expr {$farthest * $::grid_step}]]
     return 1
@@ -831,6 +920,10 @@ report_leads tree
 report_corners tree
 
 # TIMING REPAIR
+foreach inst $clock_gates {
+    $inst setPlacementStatus PLACED
+}
+
 # Hold is kept 0.1 ns clear into the SRAMs and 0.03 ns elsewhere. The extra
 # hold uncertainty at the macro clock pins exists only in this session.
 set_clock_uncertainty -hold 0.12 [macro_clock_pins]
