@@ -150,14 +150,15 @@ With the gates
 --------------
 
 On the gated RTL the tree builder made its root an inverter, which the
-script does not size or walk, and the stage stopped. With buffers only
-(``-root_buf``, ``-buf_list``):
+script does not size or walk, and the stage stopped. It is held to buffers
+now (``-root_buf``, ``-buf_list``). The runs that followed, in the flow's
+reading at 7.407 ns and the own clock checks on each final:
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - change
+     - change and cause
      - register skew (slow)
      - worst clock slew
      - setup / hold
@@ -171,8 +172,62 @@ script does not size or walk, and the stage stopped. With buffers only
      - 0.8 ns
      - 669 ps
      - +0.190 / +0.087 ns
+   * - C4
+     - gates whose registers lie on both sides of the table rows landed on
+       a macro and were moved back by the builder: each gate goes to the
+       nearest free square, FIRM through the tree; a buffer moves once at
+       most and never away from its gate (the sizing step had moved the
+       buffer behind a gate there and back, skew 1.48 ns on the trial
+       route); test mode net repaired
+     - 0.358 ns
+     - 240 ps (15), the root net's 2 mm to its three loads
+     - +0.247 / +0.091 ns
+   * - C5
+     - each far load of a net whose largest driver still fails gets a copy
+       of the driver beside it, inside the sizing rounds
+     - over 0.35 ns
+     - 446 ps (54), the copies interacting with the moves
+     - +0.149 / +0.090 ns
+   * - C6
+     - the same copies once, after the sizing rounds
+     - over 0.35 ns, two macro leads short
+     - 222 ps (9), at the copies' input on the port net
+     - +0.159 / +0.088 ns
+   * - C7
+     - the builder's own repeaters every 150 um
+     - 0.398 ns
+     - 186 ps
+     - +0.106 / +0.096 ns
+   * - C8
+     - repeaters every 300 um
+     - 0.309 ns
+     - 187 ps
+     - -0.214 / +0.092 ns
+   * - C9
+     - repeaters every 600 um
+     - 0.349 ns
+     - 172 ps
+     - +0.093 / +0.089 ns
 
-C3 was dropped. On C2 sign-off's power at 120 MHz reads 39.7 mW of logic
+C8 failed on the port budget of a clock gate: with the tree 3.5 ns deep,
+``m_axis_tready`` is budgeted against the registers' mean latency (3.68 ns)
+while the LLR output gate is clocked at 1.98 ns, early in the tree:
+
+.. code-block:: text
+
+   Startpoint: m_axis_tready (input port clocked by core_clk)
+   Endpoint: u_llr.u_output_gate.u_cell
+      3.75    7.43 v input external delay
+      0.08    9.14 v u_llr.u_output_gate.u_cell/GATE (sg13g2_slgcp_1)
+      0.03    9.39 ^ u_llr.u_output_gate.u_cell/CLK (sg13g2_slgcp_1)
+     -0.21    slack (VIOLATED)
+
+C9 is the tree of revision C: registers 2.41 to 2.69 ns on the trial route,
+1,581 tree buffers, table leads at least 0.587 ns to their own capture
+registers, every macro at least 0.069 ns ahead of the earliest register at
+the fast corner. Its skew keeps 1 ps to the limit.
+
+On C2 sign-off's power at 120 MHz reads 39.7 mW of logic
 power against the goal of 54.3 mW:
 
 .. code-block:: text
@@ -198,3 +253,32 @@ power against the goal of 54.3 mW:
    * - logic
      - 63.92
      - 39.71
+
+The whole run on C2
+-------------------
+
+A whole sign-off run of the 120 MHz grade on C2 (55 min, views not yet
+committed) found one fault outside the clock tree: the test mode net from
+the TAP to the fabric clock mux and the reset bypass had 0.81 ns of slew at
+the slow corner against the 0.75 ns limit. The net is constant in every
+mode, so the flow never timed it. Its slews are now repaired with the case
+analysis lifted, and electrical passed 28 of 28 on the rebuilt final. The
+rest of that run:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  equiv        6 of 6 items passed, 117 s
+   PASS  crossings    12 of 12 items passed, 545 s
+   PASS  gatesim      24 of 24 items passed, 1133 s
+   PASS  rtl          7 of 7 items passed, 1277 s
+           note: not a full proof: 612 of 23753 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 3119 s
+   ERROR faults       11 of 12 items passed, 188 s
+           error weak_clock_root: the command fails without the fault: ... check-clock-slew
+   figures: power_mw=147.44 logic_power_mw=39.708 setup_slack_ns=1.1599 hold_slack_ns=0.089955
+
+The faults check runs each planted fault's command on the clean final
+first, so it fails for as long as an own clock check fails. The drc check
+there ran the kit's extra rules on the C2 layout (862 rules and density,
+0 markers, 52 min).
