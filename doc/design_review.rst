@@ -533,8 +533,9 @@ Review of the revision C plan
        by it, with an assertion that nothing reads them while closed since
        their last load. The leaner tree counts only by its own figure.
      - Runs record *Power analysis of release 1.1*; sign-off power with the
-       ``logic_power_mw`` goal at both grades; the README's breakdown
-       before and after.
+       ``logic_power_mw`` goal at both grades: 39.97 mW at 120 MHz and
+       44.86 mW at 135 MHz on the revision C final (runs record *Revision
+       C*); the README's breakdown before and after.
    * - P2
      - A BIST controller gated by its running state never sees the
        one-cycle start, so ``done`` stays low on the first run and a later
@@ -550,10 +551,12 @@ Review of the revision C plan
        ``send_a`` and ``send_b`` on the gain transfer start; the status
        snapshot on its take; ``status_copy`` on the status request and
        acknowledge; the gain words on the write.
-     - Locked bench runs ``bist``, ``gains``, ``fabric_reset`` and
-       ``workload`` on the RTL and the final netlist; own BIST simulation
-       on the final netlist; the hold assertion of each group, each seen
-       failing on a wrong enable.
+     - Locked bench runs ``bist``, ``gains,unmapped``,
+       ``fabric_reset,error_reset`` and ``workload`` on the RTL (both grades)
+       and sign-off gatesim on the final netlist; own BIST simulation on the
+       final netlist (March C- on all 12 macros); the assertion of each
+       group, each seen failing on a wrong enable (the start term of the
+       BIST gate, ``gain_write`` for ``gain_start``, a late status copy).
    * - P3
      - Folding revision B, both base configurations would keep the
        constant-output allowance for ``ahb_hresp``, which fails structure
@@ -564,8 +567,9 @@ Review of the revision C plan
      - Revision B's run lists move into the design files of both grades,
        the allowance leaves both configurations, and the ECO limits leave
        with the ECO configurations.
-     - Sign-off lock, design, bench and structure of both grades; coverage
-       of the ERROR lines.
+     - Sign-off lock, design and bench of both grades and structure of the
+       120 MHz grade pass on the folded RTL with no allowance for
+       ``ahb_hresp``; coverage passes (3 of 3).
    * - P4
      - The pair-table reads met 7.407 ns with 0.545 to 0.729 ns of lead to
        the register mean, about 0.11 ns of lead to their own capture
@@ -575,8 +579,11 @@ Review of the revision C plan
      - low
      - The skew check measures each table macro's lead to its own capture
        registers and fails below 0.45 ns there.
-     - Own skew check with a planted fault; the table reads in the worst
-       paths of both grades' whole runs.
+     - Own skew check with a planted fault (a capture gate moved one
+       buffer up the tree: 0.176 ns, caught, where the mean rule read
+       0.533 ns); on the revision C final every table leads its earliest
+       own capture register by at least 0.587 ns; sign-off slack at both
+       grades.
    * - P5
      - Three mutants in the changed lines survive the locked bench. A test
        enable stuck at 1 on a capture gate only keeps its clock running.

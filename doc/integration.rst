@@ -22,9 +22,8 @@ Revision B
 Revision B is the same block after a metal-only ECO on the release 1.1
 final (`Porrima-JMD specification`, section Revision B). Outline, pins,
 cells, supply and clock ports are unchanged, and only the Metal1 to Metal4
-and Via1 to Via3 masks differ. Its views are committed under
-``views/revision_b/`` by ``make eco-views-commit``, beside the release 1.1
-views, which stay in ``views/`` for the release configurations.
+and Via1 to Via3 masks differ. Its views are those of release 1.2, committed
+under ``views/revision_b/`` at commit 5a1223c.
 
 At the ports revision B changes only the AHB response and two constants:
 
@@ -96,6 +95,24 @@ whole group.
 571 spare cells are left free in all. The new register is in scan chain 2,
 which has 1,134 flops against 1,133 in the other five, and the revision B
 scan description gives its place.
+
+Revision C
+----------
+
+Revision C is a new base-layer mask set of the same block, released as
+2.0. It carries revision B's function (the ERROR response, ID 0x504A0101,
+IDCODE 0x2504A001), and nothing changes at the ports: outline, pin
+positions and layers, supply taps, port budgets and the ``ahb_hresp`` arc
+are those of revision B. What changes for the integrator:
+
+- The power is lower (*Power*): 147.7 mW at 120 MHz and 166.1 mW at 135 MHz
+  with the full-rate workload, of which the logic takes 40.0 and 44.9 mW.
+- The clock tree is deeper, so the clock latencies in the timing abstracts
+  are larger (*Clocks*), and the top's tree must deliver each clock that
+  much earlier to the block's pin than to its own interface registers.
+- The views in ``views/`` are regenerated from the revision C final. The
+  scan description names the gated flops by their new names (for example
+  ``u_llr.g_entry[2].beat``), and the chains hold 1,134 or 1,135 flops.
 
 Views
 -----
@@ -298,58 +315,59 @@ database at the same corner, at zero input transition and with no derate.
      - register mean (ns)
    * - ``core_clk``
      - slow
-     - 1.175
-     - 2.314
-     - 1.878
+     - 1.882
+     - 2.769
+     - 2.689
    * - ``core_clk``
      - typ
-     - 0.744
-     - 1.476
-     - 1.191
+     - 1.174
+     - 1.751
+     - 1.750
    * - ``core_clk``
      - fast
-     - 0.506
-     - 1.012
-     - 0.807
-   * - ``fabric_clk``
-     - slow
-     - 0.772
-     - 0.790
-     - 0.784
-   * - ``fabric_clk``
-     - typ
-     - 0.485
-     - 0.496
-     - 0.492
-   * - ``fabric_clk``
-     - fast
-     - 0.326
-     - 0.334
-     - 0.330
-   * - ``tck``
-     - slow
-     - 1.213
-     - 1.219
-     - 1.216
-   * - ``tck``
-     - typ
-     - 0.778
      - 0.783
-     - 0.781
+     - 1.172
+     - 1.204
+   * - ``fabric_clk``
+     - slow
+     - 1.260
+     - 1.335
+     - 1.405
+   * - ``fabric_clk``
+     - typ
+     - 0.793
+     - 0.841
+     - 0.903
+   * - ``fabric_clk``
+     - fast
+     - 0.526
+     - 0.562
+     - 0.613
+   * - ``tck``
+     - slow
+     - 0.908
+     - 0.917
+     - 0.986
+   * - ``tck``
+     - typ
+     - 0.583
+     - 0.590
+     - 0.652
    * - ``tck``
      - fast
-     - 0.538
-     - 0.543
-     - 0.541
+     - 0.404
+     - 0.409
+     - 0.465
 
-Source: timing abstracts (earliest, latest) and the final database (mean),
-*final*.
+Source: timing abstracts of revision C (earliest, latest) and the own skew
+check on the same final (mean, the late arrival with the 5% derate, so it
+can lie above the abstract's latest at zero transition).
 
 The port budgets below count from the mean clock arrival at the block's
 registers, which the committed SDC names as the reference pin of each port
 delay. The top's clock tree must therefore deliver each clock to the
 block's pin earlier than to the top's own interface registers by the
-register mean of that clock at the corner being timed (1.878 ns for
+register mean of that clock at the corner being timed (about 2.6 ns for
 ``core_clk`` at the slow corner). Any skew left between the top's interface
 registers and that mean is taken from the port budgets.
 

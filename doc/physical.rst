@@ -296,7 +296,11 @@ cost in register skew (0.657 ns at the slow corner, 0.238 ns at release
   starts there. The floorplan check fails a gate outside its registers' box
   grown by 100 um.
 - The tool's tree builder balances the whole register tree, the gated
-  subtrees with their gate's delay included, from buffers alone.
+  subtrees with their gate's delay included, from buffers alone, with its
+  own repeaters every 600 um. Without them the root net ran 2 mm to its
+  three loads (240 ps). Every 300 um the tree was 3.5 ns deep, and a gate
+  early in it lost 0.21 ns of the ``m_axis_tready`` port budget, which
+  counts from the registers' mean.
 - Placement reads a clock wire that runs round the table rows far shorter
   than it routes (0.1 against 0.4 pF on one tree wire), so the tree is
   judged on a trial global route. A tree buffer whose loads see more than
@@ -309,6 +313,12 @@ cost in register skew (0.657 ns at the slow corner, 0.238 ns at release
   0.58 ns ahead of its own capture registers, found from the macro's data
   outputs, and the own skew check fails below 0.45 ns to the earliest of
   them. The window branches aim at 0.5 ns.
+
+On the revision C final the register leaves spread over 0.349 ns at the
+slow corner (own skew check, limit 0.35 ns), the worst clock pin slew is
+172 ps, every table leads its earliest own capture register by at least
+0.587 ns, and the tree holds 1,581 buffers at the tree stage (runs record
+*Revision C*).
 
 At placement the modelled lead makes the macro write data look safe for
 hold (+0.001 ns at worst). The early macro clock and the hold repair after
