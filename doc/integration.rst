@@ -478,8 +478,7 @@ In test mode the fabric registers run on ``core_clk`` through the fabric
 clock mux, and ``core_rst_n`` and ``fabric_rst_n`` bypass their
 synchronizers and clear their domains directly. Both resets must be held
 high during shift and capture, since a low level clears the domain at once. The
-sixteen lane clock gates and the six pair-table capture gates
-(``sg13g2_slgcp_1``) take their test enable from ``scan_en`` through the
+89 clock gates (``sg13g2_slgcp_1``) take their test enable from ``scan_en`` through the
 scan enable tree, so they pass the clock in shift and follow their
 functional enable in capture. Memory BIST runs at the grade's core clock
 (120 or 135 MHz) and is timed in mode ``mbist`` of each grade.
