@@ -26,24 +26,34 @@ if {$gate eq "NULL" || [$gate findITerm CLK] eq "NULL" || [[$gate findITerm CLK]
 }
 
 # EARLY CAPTURE BRANCH
-# The capture gate moves from its leaf net to the net that feeds the leaf's
-# buffer, so the table's capture registers see the clock one buffer earlier.
+# The capture gate moves from its leaf net up the tree by four buffers (or
+# to the highest buffer's input, if fewer), so the table's capture registers
+# see the clock about half a nanosecond earlier. One buffer was not enough:
+# the tree's own repeaters are light, and the lead fell by 0.02 ns only.
 # Among thousands of registers the mean hardly moves.
 set clock_pin [$gate findITerm CLK]
 set leaf [$clock_pin getNet]
-set buffer ""
-foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set buffer [$iterm getInst]
+set upstream $leaf
+set climbed {}
+for {set level 0} {$level < 4} {incr level} {
+    set buffer ""
+    foreach iterm [$upstream getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
     }
+    if {$buffer eq "" || ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]] ||
+            [[$buffer findITerm A] getNet] eq "NULL"} {
+        break
+    }
+    lappend climbed [$buffer getName]
+    set upstream [[$buffer findITerm A] getNet]
 }
-if {$buffer eq "" || ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]] ||
-        [[$buffer findITerm A] getNet] eq "NULL"} {
+if {[llength $climbed] == 0} {
     error "FAULT not planted: the clock of [$gate getName] comes from no buffer"
 }
-set upstream [[$buffer findITerm A] getNet]
 global_route -start_incremental
 $clock_pin disconnect
 $clock_pin connect $upstream
-puts "FAULT [$gate getName] clock moved from [$leaf getName] to [$upstream getName], ahead of [$buffer getName]"
+puts "FAULT [$gate getName] clock moved from [$leaf getName] to [$upstream getName], ahead of [join $climbed {, }]"
 route_again [list [$clock_pin getBBox]] [list $leaf $upstream]
