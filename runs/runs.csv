@@ -35,3 +35,9 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 16_revision_b,62061,ECO final,0.114,0.0,0.098,,0,1088350,57.5,register clock leaf weighted in the assignment: flop in tile 0,2; own clock slew 167 ps; flow reading at 7.407 ns
 17_release_12,62223,release (120 MHz ECO),1.165,0.0,0.062,,0,1088350,57.5,make signoff --release from a clean clone at 8237e9f: SIGNOFF PASS; base GDS identical to release 1.1
 17_release_12,62223,release (135 MHz ECO),0.239,0.0,0.062,,0,1088350,57.5,the same run failed only faults on a full disk; rerun whole with --release in the same build: SIGNOFF PASS
+18_power_analysis,62061,signoff power (release 1.1 final),,,,,,,,logic power 63.92 mW at 120 MHz and 71.75 at 135 MHz; clock tree 13.56 sequential 33.79 combinational 16.57 at 120
+19_revision_c,56221,final,0.203,0.0,0.091,,0,,,C2: gated RTL with buffers-only tree; skew 0.376 ns and 15 clock pins over 200 ps; sign-off logic power 39.71 mW at 120 MHz
+19_revision_c,56221,final,0.247,0.0,0.091,,0,,,C4: gates held off the macros and moved once; skew 0.358 ns; clock slew 240 ps
+19_revision_c,56221,final,-0.214,-0.849,0.092,,0,,,C8: repeaters every 300 um; skew 0.309 ns but the m_axis_tready gate budget 0.21 ns short
+19_revision_c,56209,final,0.093,0.0,0.089,,0,1046069,56.5,C9: repeaters every 600 um; skew 0.349 ns; clock slew 172 ps (flow reading at 7.407 ns)
+19_revision_c,56209,signoff (120 and 135 MHz record),1.107,0.0,0.087,,,1046069,56.5,logic power 39.97 and 44.86 mW; setup +1.107 and +0.181 ns; drc with the extra rules 0 markers
