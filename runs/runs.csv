@@ -41,3 +41,5 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 19_revision_c,56221,final,-0.214,-0.849,0.092,,0,,,C8: repeaters every 300 um; skew 0.309 ns but the m_axis_tready gate budget 0.21 ns short
 19_revision_c,56209,final,0.093,0.0,0.089,,0,1046069,56.5,C9: repeaters every 600 um; skew 0.349 ns; clock slew 172 ps (flow reading at 7.407 ns)
 19_revision_c,56209,signoff (120 and 135 MHz record),1.107,0.0,0.087,,,1046069,56.5,logic power 39.97 and 44.86 mW; setup +1.107 and +0.181 ns; drc with the extra rules 0 markers
+20_release_20,56209,release (120 MHz),1.107,0.0,0.087,,0,1046069,56.5,make signoff --release from a clean clone at b7ac37e: SIGNOFF PASS; GDS identical to the recorded final
+20_release_20,56209,release (135 MHz),0.181,0.0,0.087,,0,1046069,56.5,the same run: SIGNOFF PASS; own checks 8 of 8; 55 min in all
