@@ -1,13 +1,16 @@
 include tools/checks_tools.mk
 
 # INPUTS
-FINAL_NETLIST ?= build/final/porrima.v
-FINAL_DEF ?= build/final/porrima.def
-FINAL_GDS ?= build/final/porrima.gds
-FINAL_ODB ?= build/final/porrima.odb
-PLACED_NETLIST ?= build/layout/dplace.v
+# The outline's build folder, build/ for the released outline
+OUTLINE ?= released
+OUTLINE_DIR ?= build
+FINAL_NETLIST ?= $(OUTLINE_DIR)/final/porrima.v
+FINAL_DEF ?= $(OUTLINE_DIR)/final/porrima.def
+FINAL_GDS ?= $(OUTLINE_DIR)/final/porrima.gds
+FINAL_ODB ?= $(OUTLINE_DIR)/final/porrima.odb
+PLACED_NETLIST ?= $(OUTLINE_DIR)/layout/dplace.v
 SPARE_PREFIX ?= spare_
-CHECKS_OUT ?= build/checks
+CHECKS_OUT ?= $(OUTLINE_DIR)/checks
 RESET_DESIGN ?= design.json
 
 # Rows of the spare cells and base pins that an ECO changed. Left empty,
@@ -45,7 +48,7 @@ check-tm2-spacing:
 	@python3 checks/tm2_spacing.py --gds $(FINAL_GDS) --out $(CHECKS_OUT)/tm2_spacing
 
 check-utilization:
-	@$(CHECK_TOOLS) tclsh checks/utilization.tcl --def $(FINAL_DEF) --out $(CHECKS_OUT)/utilization
+	@$(CHECK_TOOLS) tclsh checks/utilization.tcl --def $(FINAL_DEF) --outline $(OUTLINE) --out $(CHECKS_OUT)/utilization
 
 # CLOCK TREE
 check-clock-slew:

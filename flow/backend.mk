@@ -1,13 +1,13 @@
 -include tools/backend_tools.mk
 
-ROUTE_DIR := $(BUILD)/route
-FINAL_DIR := $(BUILD)/final
-VIEWS_DIR := $(BUILD)/views
+ROUTE_DIR := $(OUTLINE_DIR)/route
+FINAL_DIR := $(OUTLINE_DIR)/final
+VIEWS_DIR := $(OUTLINE_DIR)/views
 export ROUTE_DIR FINAL_DIR VIEWS_DIR
 
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-BACKEND_INPUTS := flow/corners.tcl flow/routing_layers.tcl $(SDC_FILES)
+BACKEND_INPUTS := flow/corners.tcl flow/outlines.tcl flow/routing_layers.tcl $(SDC_FILES)
 VIEW_CORNERS := slow typ fast
 
 # GDS MERGE
@@ -22,7 +22,7 @@ GDS_CELLS := $(KIT_CELLS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 # appends its wall time to walltimes.txt.
 define backend_stage
 $(ROUTE_DIR)/$(1).sha256: $(2) $(4) FORCE
-	$$(call input_hash,$(2) $(4) $(BACKEND_INPUTS) flow/$(1).tcl,$(3))
+	$$(call input_hash,$(2) $(4) $(BACKEND_INPUTS) flow/$(1).tcl,$(3) $(OUTLINE))
 
 $(ROUTE_DIR)/$(1).odb: $(ROUTE_DIR)/$(1).sha256
 	@start=$$$$(date +%s); \
@@ -52,7 +52,7 @@ fill: $(ROUTE_DIR)/fill.odb
 
 # FINAL DATABASE
 $(FINAL_DIR)/final.sha256: $(ROUTE_DIR)/eco.odb FORCE
-	$(call input_hash,$(ROUTE_DIR)/eco.odb $(BACKEND_INPUTS) flow/final.tcl,$(PNR))
+	$(call input_hash,$(ROUTE_DIR)/eco.odb $(BACKEND_INPUTS) flow/final.tcl,$(PNR) $(OUTLINE))
 
 $(FINAL_DIR)/porrima.def: $(FINAL_DIR)/final.sha256
 	$(PNR) -log $(FINAL_DIR)/final.log flow/final.tcl
@@ -86,7 +86,7 @@ RELEASE_FILES := $(FINAL_DIR)/porrima.gds $(VIEWS_DIR)/porrima.v $(VIEWS_DIR)/po
 
 $(VIEWS_DIR)/views.sha256: $(FINAL_DIR)/porrima.def FORCE
 	$(call input_hash,$(FINAL_DIR)/porrima.odb $(FINAL_DIR)/porrima.spef $(BACKEND_INPUTS) flow/views.tcl \
-	    flow/common.tcl flow/scan_description.tcl,$(PNR) $(VIEW_CORNERS) $(VIEW_MODES))
+	    flow/common.tcl flow/scan_description.tcl,$(PNR) $(OUTLINE) $(VIEW_CORNERS) $(VIEW_MODES))
 
 $(VIEWS_DIR)/porrima.lef: $(VIEWS_DIR)/views.sha256
 	for corner in $(VIEW_CORNERS); do \
@@ -118,8 +118,8 @@ tiles: check-tiles
 views: $(VIEWS_DIR)/porrima.lef $(VIEWS_DIR)/spare_map.csv $(VIEWS_DIR)/SHA256SUMS
 
 views-commit: views
-	mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	mkdir -p $(VIEWS_COMMIT_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(VIEWS_COMMIT_DIR)/
 
 # ENDPOINT SLACK
 # Slow corner endpoint slack of the final in bins of 0.1 ns, under the
@@ -141,33 +141,47 @@ tap-currents:
 # PICTURES
 $(ROUTE_DIR)/eco.def: $(ROUTE_DIR)/eco.odb ;
 
-doc/porrima_routed.png: $(ROUTE_DIR)/eco.def flow/route_picture.tcl
-	$(PICTURE) flow/route_picture.tcl
+$(PICTURES)_routed.png: $(ROUTE_DIR)/eco.def flow/route_picture.tcl
+	PICTURE_FILE=$@ $(PICTURE) flow/route_picture.tcl
 
 $(ROUTE_DIR)/groute.def: $(ROUTE_DIR)/groute.odb ;
 
-doc/porrima_congestion.png: $(ROUTE_DIR)/groute.def flow/routing_layers.tcl flow/congestion_picture.tcl
-	$(PICTURE) flow/congestion_picture.tcl
+$(PICTURES)_congestion.png: $(ROUTE_DIR)/groute.def flow/routing_layers.tcl flow/congestion_picture.tcl
+	PICTURE_FILE=$@ $(PICTURE) flow/congestion_picture.tcl
 
-route-picture: doc/porrima_routed.png doc/porrima_congestion.png
+route-picture: $(PICTURES)_routed.png $(PICTURES)_congestion.png
 
 # The core clock tree with its gates marked, on the final
-doc/porrima_clock_tree.png: $(FINAL_DIR)/porrima.def flow/clock_tree_picture.tcl
-	FINAL_DIR=$(FINAL_DIR) $(PICTURE_GUI) flow/clock_tree_picture.tcl
+$(PICTURES)_clock_tree.png: $(FINAL_DIR)/porrima.def flow/clock_tree_picture.tcl
+	FINAL_DIR=$(FINAL_DIR) PICTURE_FILE=$@ $(PICTURE_GUI) flow/clock_tree_picture.tcl
 
-clock-picture: doc/porrima_clock_tree.png
+clock-picture: $(PICTURES)_clock_tree.png
 
 # SIGN-OFF
-# Everything is rebuilt to the GDS and the views, then both grades judge the
-# final, each into its own folder, and the own checks follow on it. The runs
-# go one after the other, since two side by side ran out of memory. All of
-# them always run, and the target fails if any failed. A release is made
-# with SIGNOFF_FLAGS=--release.
+# Both outlines are rebuilt to the GDS and the views, side by side, then
+# every configuration judges its outline's final, each into its own folder,
+# and the own checks follow on each final. The sign-off runs go one after
+# the other, since two side by side ran out of memory. All of them always
+# run, and the target fails if any failed. A release is made with
+# SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_135
+OUTLINES := released compact
+
+finals: $(addprefix final-,$(OUTLINES))
+
+final-%:
+	$(MAKE) gds views OUTLINE=$*
 
 signoff:
-	$(MAKE) gds views
+	$(MAKE) synth
+	$(MAKE) -j2 --output-sync=target finals
+	status=0; \
+	for outline in $(OUTLINES); do \
+	    $(MAKE) signoff-outline OUTLINE=$$outline || status=1; \
+	done; \
+	exit $$status
+
+signoff-outline:
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -179,6 +193,7 @@ clean-backend:
 	rm -rf $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
 .PHONY: spares cts groute decap droute eco fill final gds views views-commit tiles route-picture clock-picture signoff \
+	finals signoff-outline \
 	slack-histogram \
 	tap-currents clean-backend
 

@@ -30,13 +30,20 @@ set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 
 # OUTLINE AND UTILIZATION
-# The die and core are those fixed at the RTL freeze, to the database unit,
-# and cells and macros fill at least 52% of the core and at most 60%.
+# The die and core are those of the outline's settings row in sites and
+# rows, with the released margins, to the database unit, and cells and
+# macros fill the core within the row's utilization range.
+set topology [outline topology]
+set margin_x [expr {21 * 0.48}]
+set margin_y [expr {3 * 3.78}]
+set core_width [expr {[outline sites] * 0.48}]
+set core_height [expr {[outline rows] * 3.78}]
 set outline [list $die_width $die_height $core_left $core_bottom $core_right $core_top]
-set frozen {4413.12 979.02 10.08 11.34 4403.04 967.68}
-foreach value $outline wanted $frozen name {"die width" "die height" "core left" "core bottom" "core right" "core top"} {
+set wanted_outline [list [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}] \
+    $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+foreach value $outline wanted $wanted_outline name {"die width" "die height" "core left" "core bottom" "core right" "core top"} {
     if {abs($value - $wanted) > 0.0005} {
-        fail [format "%s is %.3f um, not the frozen %.2f um" $name $value $wanted]
+        fail [format "%s is %.3f um, not the outline's %.2f um" $name $value $wanted]
     }
 }
 set aspect [expr {$die_width / $die_height}]
@@ -52,12 +59,19 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $macro_area) / (($core_right - $core_left) * ($core_top - $core_bottom))}]
-if {$utilization < 0.52 || $utilization > 0.60} {
-    fail [format "placed utilization %.1f%% is outside 52%% to 60%%" [expr {100 * $utilization}]]
+lassign [outline utilization] low high
+if {$utilization < $low / 100.0 || $utilization > $high / 100.0} {
+    fail [format "placed utilization %.1f%% is outside %g%% to %g%%" [expr {100 * $utilization}] $low $high]
 }
-puts [format "CHECK die %.2f x %.2f, aspect %.3f, placed utilization %.1f%%" $die_width $die_height $aspect [expr {100 * $utilization}]]
+puts [format "CHECK outline %s (%s), die %.2f x %.2f, aspect %.3f, placed utilization %.1f%%" [outline_name] $topology \
+    $die_width $die_height $aspect [expr {100 * $utilization}]]
 
 # MACRO ROWS AND ORIENTATION
+# Table rows back to back over a south strip of about 60 um. Window macros
+# in a north row are R0 flush with the north core edge. In end bays each
+# bank's three are stacked flush with its short core edge, bank 0 west of
+# the table rows, up to their top, the top one facing north and the two
+# below facing each other.
 set window_macros {}
 set table_rows {0 {} 1 {}}
 foreach inst [$block getInsts] {
@@ -65,13 +79,9 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    lassign [box_of $inst] x0 y0 x1 y1
     set orient [$inst getOrient]
     if {$master eq "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
         lappend window_macros $inst
-        if {$orient ne "R0" || abs($y1 - $core_top) > 0.01} {
-            fail "window macro [$inst getName] is not R0 flush with the north core edge"
-        }
     } elseif {[regexp {_b([01])_m[0-2]} [$inst getName] -> bank]} {
         dict lappend table_rows $bank $inst
         set wanted [expr {$bank == 0 ? "MX" : "R0"}]
@@ -85,6 +95,15 @@ foreach inst [$block getInsts] {
 if {[llength $window_macros] != 6 || [llength [dict get $table_rows 0]] != 3 || [llength [dict get $table_rows 1]] != 3} {
     fail "the rows hold [llength $window_macros] window and [llength [dict get $table_rows 0]] + [llength [dict get $table_rows 1]] table macros"
 }
+set table_west $core_right
+set table_east $core_left
+set table_top $core_bottom
+foreach inst [concat [dict get $table_rows 0] [dict get $table_rows 1]] {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set table_west [expr {min($table_west, $x0)}]
+    set table_east [expr {max($table_east, $x1)}]
+    set table_top [expr {max($table_top, $y1)}]
+}
 foreach lower [dict get $table_rows 1] {
     lassign [box_of $lower] x0 y0 x1 y1
     set strip [expr {$y0 - $core_bottom}]
@@ -96,6 +115,33 @@ foreach lower [dict get $table_rows 1] {
         if {abs($ux0 - $x0) < 0.01 && abs($uy0 - $y1) > 0.01} {
             fail "table rows are not back to back at [$upper getName]"
         }
+    }
+}
+foreach inst $window_macros {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set orient [$inst getOrient]
+    if {$topology eq "north_row"} {
+        if {$orient ne "R0" || abs($y1 - $core_top) > 0.01} {
+            fail "window macro [$inst getName] is not R0 flush with the north core edge"
+        }
+        continue
+    }
+    if {![regexp {_b([01])_m([0-2])} [$inst getName] -> bank index]} {
+        fail "window macro [$inst getName] names no bank and index"
+        continue
+    }
+    set edge [expr {$bank == 0 ? abs($x0 - $core_left) : abs($x1 - $core_right)}]
+    set beside [expr {$bank == 0 ? $x1 <= $table_west - 40.0 : $x0 >= $table_east + 40.0}]
+    set wanted_orient [lindex {MX R0 MX} $index]
+    set wanted_top [expr {$table_top - $index * ($y1 - $y0)}]
+    if {$index == 2} {
+        set wanted_top [expr {$core_bottom + $y1 - $y0}]
+    }
+    if {$edge > 0.01 || !$beside} {
+        fail "window macro [$inst getName] of bank $bank is not flush with its short core edge beside the table rows"
+    }
+    if {$orient ne $wanted_orient || abs($y1 - $wanted_top) > 0.01} {
+        fail [format "window macro %s is %s with its top at %.2f, not %s at %.2f" [$inst getName] $orient $y1 $wanted_orient $wanted_top]
     }
 }
 
@@ -211,12 +257,22 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {$wanted eq "south"} {
-        set table_east 0.0
-        foreach inst [dict get $table_rows 1] {
-            set table_east [expr {max($table_east, [lindex [box_of $inst] 2])}]
-        }
         if {$x0 < $table_east} {
             fail "port $name lies west of the table rows' east end"
+        }
+        foreach macro [lmap inst $window_macros {box_of $inst}] {
+            lassign $macro mx0 my0 mx1 my1
+            if {$x1 > $mx0 && $x0 < $mx1 && $my0 < $table_top} {
+                fail "port $name lies under a window macro"
+            }
+        }
+    }
+    if {$wanted eq "west"} {
+        foreach macro [lmap inst $window_macros {box_of $inst}] {
+            lassign $macro mx0 my0 mx1 my1
+            if {$y1 > $my0 && $y0 < $my1 && $mx0 - $core_left < 40.0} {
+                fail "port $name lies beside a window macro at the west edge"
+            }
         }
     }
 }

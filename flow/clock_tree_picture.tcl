@@ -50,7 +50,9 @@ while {[llength $queue]} {
 }
 puts "PICTURE [dict size $seen] clock nets, $gates clock gates"
 
-save_image -width 1600 -area {0 0 4413.12 979.02} \
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -width 1600 -area [list 0 0 [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]] \
     -display_option {Layers/TopMetal1 false} \
     -display_option {Layers/TopMetal2 false} \
     -display_option {{Instances/Physical/Fill cell} false} \
@@ -61,5 +63,5 @@ save_image -width 1600 -area {0 0 4413.12 979.02} \
     -display_option {Nets/Reset false} \
     -display_option {{Nets/Tie off} false} \
     -display_option {Nets/Scan false} \
-    doc/porrima_clock_tree.png
+    $::env(PICTURE_FILE)
 exit

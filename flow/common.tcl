@@ -3,6 +3,8 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macro_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 set build $::env(BUILD_DIR)
 
+source flow/outlines.tcl
+
 set_thread_count 4
 
 # LIBRARIES

@@ -2,7 +2,8 @@ source flow/common.tcl
 read_stage dplace
 
 # GLOBAL ROUTE ESTIMATE
-# A uniform 30% of each layer is held back for vias and pin access, as the
-# later routing stage will need it.
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+# The placed design is routed globally with the layer adjustments of the
+# routing stages, so that its overflow is judged against the capacity that
+# they will have.
+source flow/routing_layers.tcl
 global_route -allow_congestion -verbose -congestion_report_file $build/congestion.rpt

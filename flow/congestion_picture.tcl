@@ -6,7 +6,12 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach master {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
     read_lef $sram/lef/$master.lef
 }
-read_def $::env(ROUTE_DIR)/groute.def
+# The routed stage's DEF, or the placed one of a trial (CONGESTION_DEF)
+set def $::env(ROUTE_DIR)/groute.def
+if {[info exists ::env(CONGESTION_DEF)] && $::env(CONGESTION_DEF) ne ""} {
+    set def $::env(CONGESTION_DEF)
+}
+read_def $def
 set_thread_count 4
 source flow/routing_layers.tcl
 
@@ -19,5 +24,5 @@ gui::show {
     gui::set_display_controls {Heat Maps/Routing Congestion} visible true
     gui::set_heatmap Routing rebuild
     gui::fit
-    save_image -width 1600 doc/porrima_congestion.png
+    save_image -width 1600 $::env(PICTURE_FILE)
 } false

@@ -5,6 +5,8 @@ set layout $::env(BUILD_DIR)
 set build $::env(ROUTE_DIR)
 set final $::env(FINAL_DIR)
 
+source flow/outlines.tcl
+
 if {![info exists thread_count]} {
     set thread_count 4
 }

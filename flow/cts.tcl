@@ -396,14 +396,15 @@ foreach inst $clock_gates {
 set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 #
-# The builder makes its own repeaters every 600 um, so that the tree that it
+# The builder makes its own repeaters at the outline's spacing (600 um on the
+# released outline), so that the tree that it
 # balances already holds the long wires round the table rows. Without them
 # the root net alone ran 2 mm to its three loads (240 ps at the slow
 # corner); every 300 um the tree was 3.5 ns deep, and the gates, which sit
 # early in it, lost a port budget (0.21 ns short from m_axis_tready).
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none \
     -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -distance_between_buffers 600
+    -distance_between_buffers [outline tree_spacing]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -550,11 +551,12 @@ report_spread sized
 # MACRO BRANCHES
 # A branch feeds the buffer in front of a macro's clock pins from a tap of
 # the register tree, through a chain of sg13g2_buf_16 along the grid, one
-# every 600 um. The first stands beside the tap, so that the tap net only
-# gains one load where it already has one, and a buffer within 100 um of its
+# every stage length of the outline (600 um on the released one). The first
+# stands beside the tap, so that the tap net only gains one load where it
+# already has one, and a buffer within 100 um of its
 # tap hangs on the tap net itself. A stage takes about 0.14 ns at the slow
 # corner.
-set stage_length 600.0
+set stage_length [outline stage_length]
 set stage_delay 0.14
 set branch_ends {}
 

@@ -22,15 +22,17 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The outline is the top level's contract and was fixed at the RTL freeze,
-# where cells and macros filled 52% of this core (runs record RTL freeze).
-# It stays the same whatever a later synthesis gives.
+# The outline is the top level's contract, in sites and rows from the
+# outline's settings row. The released one was fixed at the RTL freeze,
+# where cells and macros filled 52% of its core (runs record RTL freeze),
+# and stays the same whatever a later synthesis gives.
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set core_width [expr {9152 * $site_width}]
-set core_height [expr {253 * $row_height}]
+set core_width [expr {[outline sites] * $site_width}]
+set core_height [expr {[outline rows] * $row_height}]
+set topology [outline topology]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
@@ -109,23 +111,10 @@ lassign [size_of [lindex $window_macros 0]] window_width window_height
 lassign [size_of [lindex $table_macros 0]] table_width table_height
 set core_left $margin_x
 set core_right [expr {$margin_x + $core_width}]
+set halo 10.0
+set channel_limit 40.0
 set core_bottom $margin_y
 set core_top [expr {$margin_y + $core_height}]
-
-# Window row: flush with the north core edge, pins facing south, bank 0 west
-# of bank 1. The centre gap is wide enough for the sample pins, and the other
-# six gaps share what is left.
-set centre_gap 50.0
-set window_gap [expr {($core_width - 6 * $window_width - $centre_gap) / 6.0}]
-foreach inst $window_macros {
-    lassign [bank_of $inst] bank index
-    set slot [expr {3 * $bank + $index}]
-    set x [expr {$core_left + $window_gap + $slot * ($window_width + $window_gap)}]
-    if {$bank == 1} {
-        set x [expr {$x - $window_gap + $centre_gap}]
-    }
-    place $inst $x [expr {$core_top - $window_height}] south
-}
 
 # Table rows: back to back and centred. Row 1 (bank 1) faces south into the
 # strip along the core edge, row 0 (bank 0) is mirrored to face north into the
@@ -136,6 +125,45 @@ set table_gap 60.0
 set table_row_width [expr {3 * $table_width + 2 * $table_gap}]
 set table_left [expr {$core_left + round(($core_width - $table_row_width) / 2.0 / $site_width) * $site_width}]
 set table_right [expr {$table_left + $table_row_width}]
+
+# Window macros. In a north row they sit flush with the north core edge,
+# pins facing south, bank 0 west of bank 1, and the centre gap is wide
+# enough for the sample pins. In end bays each bank's three are stacked
+# against the core's short edge beside the table rows, bank 0 west, up to
+# the top of the table rows. The top one faces north into the band, and the
+# two below face each other across one pin channel, which opens into the
+# corridor between the stack and the table rows.
+set centre_gap 50.0
+if {$topology eq "north_row"} {
+    set window_gap [expr {($core_width - 6 * $window_width - $centre_gap) / 6.0}]
+    foreach inst $window_macros {
+        lassign [bank_of $inst] bank index
+        set slot [expr {3 * $bank + $index}]
+        set x [expr {$core_left + $window_gap + $slot * ($window_width + $window_gap)}]
+        if {$bank == 1} {
+            set x [expr {$x - $window_gap + $centre_gap}]
+        }
+        place $inst $x [expr {$core_top - $window_height}] south
+    }
+    set band [expr {$core_height - $window_height - 2 * $halo - 2 * $table_height - $strip_height}]
+} elseif {$topology eq "end_bays"} {
+    set stack_top [expr {$core_bottom + $strip_height + 2 * $table_height}]
+    set window_gap [expr {$stack_top - $core_bottom - 3 * $window_height}]
+    foreach inst $window_macros {
+        lassign [bank_of $inst] bank index
+        set x [expr {$bank == 0 ? $core_left : $core_right - $window_width}]
+        switch $index {
+            0 { place $inst $x [expr {$stack_top - $window_height}] north }
+            1 { place $inst $x [expr {$stack_top - 2 * $window_height}] south }
+            2 { place $inst $x $core_bottom north }
+        }
+    }
+    set band [expr {$core_top - $stack_top - $halo}]
+} else {
+    error "no floorplan for the topology $topology"
+}
+
+# Table rows
 foreach inst $table_macros {
     lassign [bank_of $inst] bank index
     set x [expr {$table_left + $index * ($table_width + $table_gap)}]
@@ -153,8 +181,6 @@ foreach inst [concat $window_macros $table_macros] {
 # HALOS AND CHANNELS
 # Rows stop 10 um short of every macro edge that faces logic, and row pieces
 # narrower than a channel are dropped.
-set halo 10.0
-set channel_limit 40.0
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $channel_limit
 
 # Channels narrower than 40 um between macros, or between a macro and the core
@@ -198,9 +224,11 @@ foreach channel $channels {
 }
 
 # PINS
-# Samples and the core clock and reset enter north through the centre gap of
-# the window row, LLRs leave south beside the east end of the table rows, and
-# AHB, fabric clock and reset, JTAG and scan sit on the west edge.
+# Samples and the core clock and reset enter north at the centre (through
+# the centre gap of a north window row), LLRs leave south beside the east
+# end of the table rows, and AHB, fabric clock and reset, JTAG and scan sit
+# on the west edge. In end bays the LLRs leave through the east corridor,
+# and the west pins stand beside the band, clear of the window stack.
 set centre [expr {$die_width / 2.0}]
 set centre_gap_left [expr {$centre - $centre_gap / 2.0 + 2.0}]
 set centre_gap_right [expr {$centre + $centre_gap / 2.0 - 2.0}]
@@ -209,10 +237,18 @@ set llr_ports [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid m_axis_trea
 set west_ports [get_ports {fabric_clk fabric_rst_n ahb_* tck tms tdi tdo trst_n scan_en scan_in[*] scan_out[*]}]
 place_pin -pin_name core_clk -layer Metal2 -location [list [expr {$centre - 0.24}] $die_height] -force_to_die_boundary
 place_pin -pin_name core_rst_n -layer Metal2 -location [list [expr {$centre + 1.68}] $die_height] -force_to_die_boundary
+if {$topology eq "north_row"} {
+    set llr_left [expr {$table_right + 20.0}]
+    set llr_right [expr {$llr_left + 200.0}]
+    set west_region left:*
+} else {
+    set llr_left [expr {$table_right + 20.0}]
+    set llr_right [expr {$core_right - $window_width - 20.0}]
+    set west_region left:[format %.2f [expr {$stack_top + 2 * $halo}]]-[format %.2f [expr {$core_top - $halo}]]
+}
 set_io_pin_constraint -pin_names $sample_ports -region top:[format %.2f $centre_gap_left]-[format %.2f $centre_gap_right]
-set llr_left [expr {$table_right + 20.0}]
-set_io_pin_constraint -pin_names $llr_ports -region bottom:[format %.2f $llr_left]-[format %.2f [expr {$llr_left + 200.0}]]
-set_io_pin_constraint -pin_names $west_ports -region left:*
+set_io_pin_constraint -pin_names $llr_ports -region bottom:[format %.2f $llr_left]-[format %.2f $llr_right]
+set_io_pin_constraint -pin_names $west_ports -region $west_region
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
 # TIE CELLS
@@ -228,7 +264,6 @@ foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
 
 # REPORT
 set core_area [expr {$core_width * $core_height}]
-set band [expr {$core_height - $window_height - 2 * $halo - 2 * $table_height - $strip_height}]
 puts [format "FLOORPLAN cell_area %.0f macro_area %.0f" $cell_area $macro_area]
 puts [format "FLOORPLAN die %.2f x %.2f core %.2f x %.2f aspect %.3f" $die_width $die_height $core_width $core_height [expr {$die_width / $die_height}]]
 puts [format "FLOORPLAN utilization %.1f%% band %.2f window_gap %.2f table_left %.2f channels %d" \

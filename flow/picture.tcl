@@ -13,4 +13,4 @@ save_image -width 2400 \
     -display_option {Layers/TopMetal1 false} \
     -display_option {Layers/Metal5 false} \
     -display_option {Layers/Metal1 false} \
-    doc/porrima_placed.png
+    $::env(PICTURE_FILE)

@@ -16,4 +16,4 @@ save_image -width 1600 \
     -display_option {{Instances/Physical/Fill cell} false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    doc/porrima_routed.png
+    $::env(PICTURE_FILE)

@@ -1,0 +1,41 @@
+# OUTLINE SETTINGS
+# One row per outline of the block. The released row holds the values that
+# the specification's outline was closed with, so that it rebuilds as
+# released. The flow, the floorplan check and the utilization check read
+# the row that OUTLINE names (released if unset).
+#
+#   sites, rows       core size in CoreSite widths (0.48 um) and rows (3.78 um)
+#   topology          north_row: window macros in a row along the north edge
+#                     end_bays: three window macros stacked in each end bay
+#   utilization       cells and macros over the core, placed and final (%)
+#   tree_spacing      the tree builder's repeater spacing (um)
+#   stage_length      longest stage of a macro clock branch (um)
+set outline_rows {
+    released {
+        sites 9152 rows 253 topology north_row utilization {52 60}
+        tree_spacing 600 stage_length 600.0
+    }
+    compact {
+        sites 8329 rows 231 topology end_bays utilization {60 72}
+        tree_spacing 600 stage_length 600.0
+    }
+}
+
+proc outline_name {} {
+    if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+        return $::env(OUTLINE)
+    }
+    return released
+}
+
+# A trial may place an outline in another topology (OUTLINE_TOPOLOGY).
+proc outline {key} {
+    set name [outline_name]
+    if {![dict exists $::outline_rows $name]} {
+        error "no settings row for the outline $name"
+    }
+    if {$key eq "topology" && [info exists ::env(OUTLINE_TOPOLOGY)] && $::env(OUTLINE_TOPOLOGY) ne ""} {
+        return $::env(OUTLINE_TOPOLOGY)
+    }
+    dict get $::outline_rows $name $key
+}

@@ -1,0 +1,84 @@
+# OWN CHECKS ON THE COMPACT OUTLINE
+# Each fault damages the copied final netlist, layout or GDS of the compact
+# outline, and the own check must fail on it with the text given.
+
+[[fault]]
+name = "broken_scan_link"
+build = "python3 tests/faults/break_scan_link.py build/compact/final/porrima.v"
+command = "make check-scan-shift OUTLINE=compact"
+says = "chain faults"
+needs = ["build/compact/final/porrima.v"]
+
+[[fault]]
+name = "stuck_bist_write_bit"
+build = "python3 tests/faults/tie_bist_data_bit.py build/compact/final/porrima.v"
+command = "make check-bist-netlist OUTLINE=compact"
+says = "BIST on the clean netlist: BIST done 1 running 0 fail"
+needs = ["build/compact/final/porrima.v"]
+
+[[fault]]
+name = "unreset_tlast"
+build = "python3 tests/faults/cut_flop_reset.py build/compact/final/porrima.v"
+command = "make check-x-after-reset OUTLINE=compact"
+says = "XCHECK m_axis_tlast is x"
+needs = ["build/compact/final/porrima.v"]
+
+[[fault]]
+name = "missing_spare_group"
+build = "python3 tests/faults/remove_spare_group.py build/compact/final/porrima.def"
+command = "make check-tiles OUTLINE=compact"
+says = "tiles with free rows lack a spare group or decap"
+needs = ["build/compact/final/porrima.def"]
+
+[[fault]]
+name = "close_tm2_straps"
+build = "python3 tests/faults/draw_close_tm2_pair.py build/compact/final/porrima.gds"
+command = "make check-tm2-spacing OUTLINE=compact"
+says = "TopMetal2 3.000 um"
+needs = ["build/compact/final/porrima.gds"]
+
+[[fault]]
+name = "added_cells"
+build = "python3 tests/faults/add_cells.py build/compact/final/porrima.def"
+command = "make check-utilization OUTLINE=compact"
+says = "outside 60% to 72%"
+needs = ["build/compact/final/porrima.def"]
+
+[[fault]]
+name = "weak_clock_root"
+build = "make fault-edit-weaken_clock_root OUTLINE=compact"
+command = "make check-clock-slew OUTLINE=compact"
+says = "clock pin slews over the clock-path limit"
+needs = ["build/compact/final/porrima.odb", "build/compact/final/porrima.def"]
+
+[[fault]]
+name = "late_macro_clock"
+build = "FAULT_MASTER=RM_IHPSG13_1P_256x48 make fault-edit-move_macro_clock OUTLINE=compact"
+command = "make check-skew OUTLINE=compact"
+says = "latest macro clock pin"
+needs = ["build/compact/final/porrima.odb", "build/compact/final/porrima.def"]
+
+[[fault]]
+name = "short_table_lead"
+build = "make fault-edit-early_table_capture OUTLINE=compact"
+command = "make check-skew OUTLINE=compact"
+says = "leads its earliest own capture register by"
+needs = ["build/compact/final/porrima.odb", "build/compact/final/porrima.def"]
+
+[[fault]]
+name = "slow_register_leaf"
+build = "make fault-edit-delay_register_leaf OUTLINE=compact"
+command = "make check-skew OUTLINE=compact"
+says = "register skew over 0.350 ns"
+needs = ["build/compact/final/porrima.odb", "build/compact/final/porrima.def"]
+
+# BENCH
+# A patch of the RTL that the bench's own assertions must catch.
+
+[[fault]]
+patch = "tests/faults/tracker_loop_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/segment_boundary_stall.patch"
+fails = "bench"
