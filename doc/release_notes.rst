@@ -1,0 +1,448 @@
+Porrima-JMD release notes
+=========================
+
+Every release of ``porrima`` is one commit. Its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone with an empty ``build/``,
+rebuilt the layout and gave SIGNOFF PASS with nothing open at each of its
+grades. The figures of the current release and the open points are in the
+README (*Results*, *Status*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - design
+     - grades
+     - rebuilds from
+     - runs record
+   * - 2.0
+     - revision C, the power respin
+     - 120 MHz, 135 MHz
+     - commit b7ac37e
+     - *Release 2.0*
+   * - 1.2
+     - revision B, release 1.1 changed by a metal-only ECO
+     - 120 MHz, 135 MHz
+     - commit 5a1223c (release run at commit 8237e9f)
+     - *Release 1.2*
+   * - 1.1
+     - the 135 MHz grade added on the same layout
+     - 120 MHz, 135 MHz
+     - commit d2d25bb
+     - *Release 1.1*
+   * - 1.0
+     - the first layout
+     - 120 MHz
+     - commit c8e78d6
+     - *Release 1.0*
+
+Release 2.0
+-----------
+
+Release 2.0 is revision C at commit b7ac37e (runs record *Release 2.0*):
+revision B folded into the RTL, 67 more register groups clocked through
+their own gates (89 clock gates in all), and a clock tree built for skew,
+on the same outline, macro placement, pin sides and ports. Its logic power
+at the full-rate workload is 40.0 mW at 120 MHz and 44.9 mW at 135 MHz,
+against 63.9 and 71.7 mW at release 1.1.
+
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt the final (GDS SHA-256
+442e5902...ffafb, the one that the records and the extra DRC rules were run
+on) and its views, and gave SIGNOFF PASS with nothing open for both grades
+(32 checks each, 2 not applicable; rebuilt views equal, 12 planted faults
+caught, record within its bars). The own checks passed 8 of 8, all in 55
+minutes. The kit's extra DRC rules, which a release run of this size leaves
+out, ran on the same GDS in a run of their own: 0 markers of 862 rules and
+density. The first release run, at commit 60587e4, failed its faults check
+on a planted fault that the new tree did not trip. The fault was made
+stronger before this run.
+
+- Closed: every target of the README's *Results* table at both grades, the
+  goal ``logic_power_mw``, the register skew and clock slew targets, and the
+  review rows P1 to P4.
+- Open: the open points of the README (*Status*).
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power at the full-rate workload by group, from its per-instance
+table (``runs/power_release_11_*.txt``, ``runs/power_revision_c_*.txt``,
+written by ``flow/power_breakdown.py``; runs record *Power analysis of
+release 1.1* for the method). The macros are held by the limits at every
+macro active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - release 1.1, 120 MHz
+     - revision C, 120 MHz
+     - release 1.1, 135 MHz
+     - revision C, 135 MHz
+   * - clock tree
+     - 13.56
+     - 7.71
+     - 15.22
+     - 8.64
+   * - sequential
+     - 33.79
+     - 18.14
+     - 37.93
+     - 20.36
+   * - combinational
+     - 16.57
+     - 14.12
+     - 18.60
+     - 15.86
+   * - logic in all
+     - 63.92
+     - 39.97
+     - 71.75
+     - 44.86
+   * - macros
+     - 108.96
+     - 107.73
+     - 122.59
+     - 121.20
+
+The saving by unit at 120 MHz (flops, tree leaves and logic counted to the
+unit whose flops they feed), with the groups gated in each
+(`Porrima-JMD specification`, *Clock gating*, lists every group with its
+enable, load fraction and expected saving):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gated groups
+     - release 1.1 (mW)
+     - revision C (mW)
+     - share of the 23.9 mW saved
+   * - pilot estimator
+     - sums, CORDIC, seed arithmetic, leads, seed banks, status
+     - 6.59
+     - 0.34
+     - 26%
+   * - LLR readout
+     - word, product and LLR stages, output buffer, output beat
+     - 6.06
+     - 2.12
+     - 16%
+   * - candidate generator
+     - candidates, table and scale stages
+     - 4.41
+     - 1.17
+     - 14%
+   * - carrier trackers
+     - estimates, detector products, errors, gains, loop state
+     - 5.35
+     - 2.85
+     - 10%
+   * - sample window
+     - read captures
+     - 2.12
+     - 0.69
+     - 6%
+   * - AHB registers
+     - gain words, send and take registers, status snapshot and copy
+     - 1.84
+     - 0.42
+     - 6%
+   * - metric array
+     - B point copy (the lanes run in every cycle)
+     - 21.97
+     - 20.89
+     - 5%
+   * - pair search
+     - decision registers
+     - 7.49
+     - 6.67
+     - 3%
+   * - sample input, pair table, noise, BIST, segment control, TAP, top
+     - input and write words, write word and address, divider and
+       banks, controller, counters
+     - 8.11
+     - 4.82
+     - 14%
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Revision B folded into the RTL and the bench. Its runs (unmapped
+  accesses, the ERROR response at reset, the IDCODE) are in the design
+  files of both grades. The ``ahb_hresp`` constant-output allowance, the
+  patch, the two ECO configurations and revision B's views leave this
+  branch. The ECO stages stay and take the next patch as ``ECO_PATCH``.
+- The specification's limits with the goal ``logic_power_mw``.
+- A power breakdown by unit and group from sign-off's per-instance power
+  (``flow/power_breakdown.py``, ``make power-breakdown``).
+- RTL: 67 new clock gates over the groups of the specification's *Clock
+  gating* table, each with the OR of the group's release load conditions
+  as its enable, ``scan_en`` as its test enable, no hold multiplexer, and an
+  assertion beside it, seen failing on a wrong enable.
+- Placement starts each clock gate at the centre of its registers, and the
+  floorplan check holds every gate within 100 um of its registers' box, to
+  eight registers or more and to ``scan_en`` as its test enable.
+- A clock tree built for skew (physical plan, *Clocking of the macros*):
+  gates held off the macros, tree wires judged on a trial global route,
+  the builder's own repeaters every 600 um, macro branches from a buffer
+  beside the root.
+- The test mode net is repaired with its case analysis lifted.
+- Own checks: the skew check fails over 0.35 ns and measures each pair
+  table's lead to its own capture registers, the clock-slew check holds
+  200 ps itself, there are planted faults for each limit, and the reset
+  fault follows inverter pairs.
+- A picture of the core clock tree with its gates (``make clock-picture``).
+
+Release 1.2
+-----------
+
+Release 1.2 is revision B, the release 1.1 layout changed by a metal-only
+ECO (runs record *Release 1.2*). Its release run was made at commit
+8237e9f. Since revision B is now folded into the RTL on this branch,
+release 1.2 rebuilds from commit 5a1223c.
+
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt the release 1.1 final with
+the GDS of release 1.1 byte for byte (SHA-256 26ec474e...719a), made the
+ECO (GDS SHA-256 6b4db08c...d24e) and its views in six minutes, and ran
+both ECO configurations and the own checks in 57 minutes. The 120 MHz
+configuration gave SIGNOFF PASS with nothing open (33 checks, 1 not
+applicable). The 135 MHz one failed only its planted faults, which could
+not copy the project on a full disk. Run again whole with ``--release`` in
+the same clone and build after freeing the disk, it gave SIGNOFF PASS with
+nothing open (33 checks, 1 not applicable, 25 minutes). The own checks on
+the ECO'd final passed (8 of 8).
+
+The kit's extra DRC rules, which release runs leave out at this size, were
+run afterwards on the released GDS, rebuilt byte for byte in a checkout of
+commit 5a1223c. The drc check passed with 0 markers of 862 rules and
+density (runs record *Release 1.2*, *The extra DRC rules on the released
+GDS*).
+
+- Closed: the function of revision B with its bench, the metal-only change
+  (frozen, 45 nets routed again), timing, power, drop, DRC with the extra
+  rules and LVS at both grades, the views of revision B, and the review
+  rows H1 to H5.
+- Open: the open points of the README (*Status*) that name revision B.
+
+Revision B figures
+~~~~~~~~~~~~~~~~~~
+
+Figures of the ECO'd final from the release 1.2 run (runs record *Release
+1.2*, commit c13a88b), in the two ECO configurations
+``signoff/porrima_eco1.toml`` and ``signoff/porrima_135_eco1.toml`` of commit
+5a1223c, with the same limits as their grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - revision B, 120 MHz
+     - revision B, 135 MHz
+     - source
+   * - function
+     - ERROR for unmapped words, ID 0x504A0101, IDCODE 0x2504A001
+     - the patched bench passes (17 items), equivalence and rtl pass
+     - the patched bench passes at 7.407 ns
+     - sign-off, bench, equiv, rtl
+   * - setup, slow corner
+     - as at release 1.1
+     - +1.165 ns
+     - +0.239 ns
+     - sign-off, slack
+   * - hold, fast corner
+     - positive in every mode
+     - +0.062 ns (shift), +0.097 ns (func, mbist)
+     - +0.062 ns (shift), +0.097 ns (func, mbist)
+     - sign-off, slack
+   * - metal-only change
+     - no cell added, removed, moved or resized; Via4 and above unchanged
+     - 0, 0, 0, 0; 45 nets routed again (goal at most 45); Via4 to
+       TopMetal2 unchanged
+     - the same final
+     - sign-off, frozen, goals
+   * - power at the full-rate workload
+     - 1.2 V, typical corner
+     - 172.9 mW
+     - 194.3 mW
+     - sign-off, power
+   * - static IR drop
+     - at most 1.6% per rail
+     - 0.38% (4.62 mV)
+     - 0.43% (5.19 mV)
+     - sign-off, ir
+   * - DRC, LVS
+     - the kit's rules, no waiver
+     - 0 markers of 590 rules and density, LVS clean
+     - the same GDS
+     - sign-off, drc, lvs
+   * - clock transition, skew
+     - 200 ps; pair tables at least 0.45 ns early
+     - worst 167 ps; register skew 0.657 ns
+     - the same tree
+     - own checks, clock slew and skew
+   * - scan
+     - 6 chains balanced to one flop
+     - 1,134 flops in chain 2 (with the new register), 1,133 in the others
+     - the same
+     - own check, scan shift on the final netlist
+   * - spares
+     - one group in every tile, used cells listed
+     - 17 cells used in 5 tiles, 571 free, every group placed
+     - the same
+     - own check, tiles; spare map
+   * - sign-off
+     - SIGNOFF PASS in every mode at every corner
+     - SIGNOFF PASS with ``--release``: 33 checks pass, 1 not applicable
+     - SIGNOFF PASS with ``--release``: 33 checks pass, 1 not applicable
+     - ``signoff``
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Revision B as one patch in ``eco/``: the ERROR response, ID and IDCODE
+  in the RTL, and in the bench B's values in every base run, three new runs
+  (unmapped accesses, the ERROR response at reset, IDCODE) and AHB protocol
+  assertions on ``ahb_hreadyout`` and ``ahb_hresp`` in every run. The build
+  applies it to a copy and synthesizes the patched RTL.
+- The ECO flow (``flow/eco_*``): term lookup by truth table in the release
+  netlist, spare assignment by query and weighted wire length, the netlist
+  edit, routing of the changed nets with every other net held, fill redrawn
+  around the new wires, the final with its extraction, GDS, views and a
+  picture of the region.
+- Two ECO sign-off configurations with the grades' locked limits, a
+  ``[frozen]`` table on the release 1.1 final and goals of no cell added,
+  removed, moved or resized and at most 45 nets routed again.
+- The own checks judge the ECO'd final. The tile check reads the change
+  list and reports used and free cells per tile, the scan checks take the
+  new register into its chain, and 14 planted faults run on the ECO'd
+  final.
+- ``make signoff`` judges the ECO'd final at both grades and
+  ``make signoff-base`` the release 1.1 final. CI runs the patched bench at
+  both periods.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit d2d25bb (runs record *Release 1.1*). ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt it in 63 minutes and gave SIGNOFF PASS
+with nothing open for both grades (32 checks each, 2 not applicable;
+rebuilt views equal, 11 planted faults caught, record within 2%), and the
+own checks passed. The rebuilt GDS is byte for byte the final of the whole
+runs (SHA-256 26ec474e...719a), so every figure in the table below holds
+for the release.
+
+- Closed: every target in the table, in both grades, and the review rows
+  D1 to D5 and G1 to G3.
+- Open: the open points of the README (*Status*) at the time of the
+  release.
+
+The figures come from the release run. The targets are those of the
+README's *Results* table, except that the logic power limit, the register
+skew limit of 0.35 ns and the lead to each table's own capture registers
+came with release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.1 (120 / 135 MHz)
+     - source
+   * - core clock setup, slow corner
+     - +1.165 / +0.239 ns
+     - sign-off, slack
+   * - hold, fast corner
+     - +0.062 ns
+     - sign-off, slack
+   * - logic power (power less macros), full-rate workload
+     - 63.9 / 71.7 mW
+     - sign-off, power
+   * - power with the macros
+     - 172.9 / 194.3 mW
+     - sign-off, power
+   * - register skew, slow corner
+     - 0.657 ns
+     - own check, skew
+   * - pair-table lead
+     - 0.526 ns to the register mean
+     - own check, skew
+   * - clock transition
+     - 167 ps
+     - own check, clock slew; sign-off, electrical
+   * - data transition
+     - met
+     - sign-off, electrical
+   * - throughput, loop
+     - 4.0, 17
+     - bench, goal; RTL assertions
+   * - size
+     - 62,061 cells
+     - sign-off, size
+   * - outline
+     - 4,320,533 um2, 4.508
+     - sign-off, goals; floorplan check
+   * - utilization
+     - 57.5%
+     - own utilization check
+   * - DRC, LVS
+     - 0 markers of 862 rules, LVS clean
+     - sign-off, drc, lvs
+   * - scan
+     - 6 chains of 1,133 flops
+     - own check, scan shift on the final netlist
+   * - static IR drop
+     - 0.38% / 0.43%
+     - sign-off, ir
+   * - sign-off
+     - SIGNOFF PASS with ``--release``
+     - ``signoff``
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A 135 MHz grade on the same layout: constraints per grade over one
+  functional body, a sign-off configuration and design file for the grade,
+  and views of each mode for each grade. The flow closes every stage at
+  7.407 ns, and placement models the macro clock lead as a latency on the
+  SRAM clock pins.
+- RTL: the pair-table capture registers are clocked through a gate on the
+  read strobe, ``select_half`` has a copy per window macro, and the pilot
+  estimator takes its own copy of the sample write word.
+- Data nets are held to 0.75 ns of transition in every mode. Every tie
+  output gets its own tie cell, and the scan enable tree is repaired in
+  shift mode, since the layout tool never times a constant net.
+- Clock tree: macro branches may start at the clock port, pair-table
+  branches aim at 0.55 ns of lead, every tree wire over 400 um of path gets
+  repeaters, and weak tree buffers are upsized, on all three clocks.
+- Each scan chain ends on a core clock flop that is no synchronizer stage.
+- The skew check fails below 0.45 ns of pair-table lead, the planted faults
+  find their targets by query, and a new fault shows the lead check failing.
+- Sign-off time-outs at six times the default, so that the rtl check's
+  proof step ends.
+- ``make signoff`` runs both grades on one rebuild, and CI judges both
+  grades' placed design and bench.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit c8e78d6, signed off at 120 MHz (runs record *Release
+1.0*). ``make signoff SIGNOFF_FLAGS=--release`` rebuilt it in 34 minutes
+and gave SIGNOFF PASS with nothing open (32 checks), with the GDS byte for
+byte the one signed off with the kit's extra DRC rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.0 (120 MHz)
+   * - setup slack, slow corner
+     - +0.731 ns
+   * - hold slack, fast corner
+     - +0.082 ns
+   * - power
+     - 171.7 mW
+   * - static IR drop
+     - 0.34%
+   * - DRC, LVS
+     - 0 markers of 862 rules, LVS clean
