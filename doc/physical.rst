@@ -320,6 +320,12 @@ slow corner (own skew check, limit 0.35 ns), the worst clock pin slew is
 0.587 ns, and the tree holds 1,581 buffers at the tree stage (runs record
 *Revision C*).
 
+.. figure:: porrima_clock_tree.png
+   :width: 800
+
+   Core clock tree of the release 2.0 final, with the clock gates marked
+   (``make clock-picture``).
+
 At placement the modelled lead makes the macro write data look safe for
 hold (+0.001 ns at worst). The early macro clock and the hold repair after
 the clock tree close it on the built tree.
