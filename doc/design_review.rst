@@ -380,10 +380,10 @@ Review of release 1.0 and the 135 MHz grade
      - medium
      - Coverage stays listed as not measured. Nothing of the earlier
        attempt is in the repository, and no such package is fetched again.
-     - README, open points.
+     - README, *Status*, open points.
    * - D5
      - The rtl check left 859 of 23,630 compare points on random cycles in
-       a rebuild of release 1.0, where the README gave 603.
+       a rebuild of release 1.0, where the release 1.0 README gave 603.
      - low
      - The count depends on whether the check's proof step ends before its
        time-out: 603 when it does and 859 when it is cut, in four runs on
@@ -535,7 +535,7 @@ Review of the revision C plan
      - Runs record *Power analysis of release 1.1*; sign-off power with the
        ``logic_power_mw`` goal at both grades: 39.97 mW at 120 MHz and
        44.86 mW at 135 MHz on the revision C final (runs record *Revision
-       C*); the README's breakdown before and after.
+       C*); `Porrima-JMD release notes`, *Power before and after*.
    * - P2
      - A BIST controller gated by its running state never sees the
        one-cycle start, so ``done`` stays low on the first run and a later
