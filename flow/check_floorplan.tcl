@@ -67,7 +67,7 @@ puts [format "CHECK outline %s (%s), die %.2f x %.2f, aspect %.3f, placed utiliz
     $die_width $die_height $aspect [expr {100 * $utilization}]]
 
 # MACRO ROWS AND ORIENTATION
-# Table rows back to back over a south strip of about 60 um. Window macros
+# Table rows back to back over the outline's south strip. Window macros
 # in a north row are R0 flush with the north core edge. In end bays each
 # bank's three are stacked flush with its short core edge, bank 0 west of
 # the table rows, up to their top, the top one facing north and the two
@@ -107,8 +107,9 @@ foreach inst [concat [dict get $table_rows 0] [dict get $table_rows 1]] {
 foreach lower [dict get $table_rows 1] {
     lassign [box_of $lower] x0 y0 x1 y1
     set strip [expr {$y0 - $core_bottom}]
-    if {$strip < 55.0 || $strip > 65.0} {
-        fail [format "south strip under %s is %.2f um, not about 60" [$lower getName] $strip]
+    set wanted_strip [expr {[outline strip_rows] * 3.78}]
+    if {abs($strip - $wanted_strip) > 5.0} {
+        fail [format "south strip under %s is %.2f um, not about %.2f" [$lower getName] $strip $wanted_strip]
     }
     foreach upper [dict get $table_rows 0] {
         lassign [box_of $upper] ux0 uy0 ux1 uy1

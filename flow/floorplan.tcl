@@ -119,9 +119,10 @@ set core_top [expr {$margin_y + $core_height}]
 # Table rows: back to back and centred. Row 1 (bank 1) faces south into the
 # strip along the core edge, row 0 (bank 0) is mirrored to face north into the
 # demodulator band. Bank 1's buses reach the band through the gaps between the
-# table macros and along the strip, which sets both at 60 um.
-set strip_height [expr {16 * $row_height}]
-set table_gap 60.0
+# table macros and along the strip, which set both (60 um on the released
+# outline).
+set strip_height [expr {[outline strip_rows] * $row_height}]
+set table_gap [outline table_gap]
 set table_row_width [expr {3 * $table_width + 2 * $table_gap}]
 set table_left [expr {$core_left + round(($core_width - $table_row_width) / 2.0 / $site_width) * $site_width}]
 set table_right [expr {$table_left + $table_row_width}]

@@ -7,17 +7,19 @@
 #   sites, rows       core size in CoreSite widths (0.48 um) and rows (3.78 um)
 #   topology          north_row: window macros in a row along the north edge
 #                     end_bays: three window macros stacked in each end bay
+#   strip_rows        rows of the south strip under the table rows
+#   table_gap         gap between two table macros (um)
 #   utilization       cells and macros over the core, placed and final (%)
 #   tree_spacing      the tree builder's repeater spacing (um)
 #   stage_length      longest stage of a macro clock branch (um)
 set outline_rows {
     released {
-        sites 9152 rows 253 topology north_row utilization {52 60}
-        tree_spacing 600 stage_length 600.0
+        sites 9152 rows 253 topology north_row strip_rows 16 table_gap 60.0
+        utilization {52 60} tree_spacing 600 stage_length 600.0
     }
     compact {
-        sites 8329 rows 231 topology end_bays utilization {60 72}
-        tree_spacing 600 stage_length 600.0
+        sites 8329 rows 231 topology north_row strip_rows 20 table_gap 80.0
+        utilization {60 72} tree_spacing 600 stage_length 600.0
     }
 }
 
