@@ -151,6 +151,16 @@ $(PICTURES)_congestion.png: $(ROUTE_DIR)/groute.def flow/routing_layers.tcl flow
 
 route-picture: $(PICTURES)_routed.png $(PICTURES)_congestion.png
 
+# Both outlines' routed finals at one scale
+doc/porrima_outlines.png: flow/outline_picture.py
+	$(MAKE) doc/porrima_routed.png OUTLINE=released
+	$(MAKE) doc/porrima_compact_routed.png OUTLINE=compact
+	$(KLAYOUT) -rd first=doc/porrima_routed.png -rd second=doc/porrima_compact_routed.png \
+	    -rd first_label="release 2.0, 4413.12 x 979.02 um" -rd second_label="compact outline, 4018.08 x 895.86 um" \
+	    -rd out=$@ -r flow/outline_picture.py
+
+outline-picture: doc/porrima_outlines.png
+
 # The core clock tree with its gates marked, on the final
 $(PICTURES)_clock_tree.png: $(FINAL_DIR)/porrima.def flow/clock_tree_picture.tcl
 	FINAL_DIR=$(FINAL_DIR) PICTURE_FILE=$@ $(PICTURE_GUI) flow/clock_tree_picture.tcl
@@ -193,7 +203,7 @@ clean-backend:
 	rm -rf $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
 .PHONY: spares cts groute decap droute eco fill final gds views views-commit tiles route-picture clock-picture signoff \
-	finals signoff-outline \
+	finals signoff-outline outline-picture \
 	slack-histogram \
 	tap-currents clean-backend
 

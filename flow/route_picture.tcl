@@ -8,9 +8,12 @@ foreach master {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
 }
 read_def $::env(ROUTE_DIR)/eco.def
 
-# The routed layout before metal fill. Supply straps hide the signal wires
-# at this scale.
-save_image -width 1600 \
+# The routed layout before metal fill, at 0.3626 pixels per um (1600 across
+# the released die), so that the outlines' pictures share one scale. Supply
+# straps hide the signal wires at this scale.
+set die [[ord::get_db_block] getDieArea]
+set width [expr {round([$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron]) * 0.3626)}]
+save_image -width $width \
     -display_option {Layers/TopMetal1 false} \
     -display_option {Layers/TopMetal2 false} \
     -display_option {{Instances/Physical/Fill cell} false} \
