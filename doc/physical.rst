@@ -533,6 +533,97 @@ layers they use. No diode can be added, so an antenna on a new wire is
 mended by a change of layer, and a hold fix can only be a detour or spare
 cells.
 
+Compact outline
+---------------
+
+The compact outline is a second layout of the revision C netlist for a
+cost-down receiver's slot of at most 4020.0 x 896.0 um and 3,600,000 um2,
+at 120 MHz only. Each outline has one row of settings in
+``flow/outlines.tcl`` (sites, rows, topology, strip rows, table gap,
+utilization range, tree spacing and stage length), and every script that
+both outlines share reads its own row. The released row holds the values
+above, so the released final rebuilds byte for byte. ``make OUTLINE=compact``
+builds the compact outline in ``build/compact``.
+
+With the released margins (21 sites, 3 rows) and whole sites and rows, the
+slot gives a core of 8329 sites by 231 rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - released
+     - compact
+   * - core
+     - 9152 x 253, 4392.96 x 956.34 um
+     - 8329 x 231, 3997.92 x 873.18 um
+   * - die
+     - 4413.12 x 979.02 um, 4,320,533 um2
+     - 4018.08 x 895.86 um, 3,599,637 um2
+   * - aspect
+     - 4.508
+     - 4.485
+   * - utilization at the floorplan, placed, final
+     - 51.0% (52% at the RTL freeze), 55.1%, 56.5%
+     - 61.3%, 66.2%, 67.7%
+   * - utilization range of the checks
+     - 52 to 60%
+     - 60 to 72%
+   * - last column of 200 um spare tiles
+     - 192.96 um
+     - 197.92 um
+
+A core width whose last tile column is under 20 um is not used, since a
+spare flop (16.8 um) cannot be placed in it. 231 rows is the most under
+the 896 um height, and 8329 sites the most that keep the die area under
+3,600,000 um2 with them (8330 give 3,600,067 um2).
+
+Two topologies were placed and routed globally in this outline before
+anything else (runs record *Compact outline: topology and floorplan*): the
+released window row along the north edge, and three window macros stacked
+in each end bay beside the table rows with the band across the whole
+width. The band did not bind in either. The limit is the south strip and
+the table gaps that carry bank 1's buses, as at the released outline, and
+the stacked windows close the strip's ends, so the end bays ended their
+global route with 374 gcell edges short of tracks against 60. The compact
+outline therefore keeps the released topology, with the strip widened to
+20 rows and the table gaps to 80 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band or row
+     - released
+     - compact
+   * - window row, north edge
+     - 118.78 um, gaps 127.35 um
+     - 118.78 um, gaps 61.51 um
+   * - demodulator band
+     - 374.40 um
+     - 276.12 um
+   * - table rows, back to back
+     - 382.68 um, gaps 60 um, 960 um free at each end
+     - 382.68 um, gaps 80 um, 742 um free at each end
+   * - south strip
+     - 60.48 um (16 rows)
+     - 75.60 um (20 rows)
+
+Pins keep their sides and places: samples, core clock and reset north in
+the 50 um centre gap, LLRs south from 20 um east of the table rows, AHB,
+JTAG, scan and the fabric clock west.
+
+The grid is the released one. The five taps per rail stand on the
+TopMetal1 straps nearest 1/10 to 9/10 of the compact core width (VDD at
+444.78, 1200.78, 2032.38, 2788.38 and 3619.98 um, VSS at 406.98, 1238.58,
+1994.58, 2826.18 and 3582.18 um). The two 30 um TopMetal2 strap bands stand
+at a third and two thirds of the die height (centres 298.59 and 597.27 um),
+and fill keeps 5 um clear of them.
+
+The tree is built as on the released outline. The compact row keeps a
+repeater spacing and a branch stage length of 600 um: on its trial route
+the longest macro branch ran 580 um and took one stage, and the register
+skew came out at 0.309 ns at the slow corner against the 0.30 ns aim.
+
 Flow
 ----
 
