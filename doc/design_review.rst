@@ -600,3 +600,77 @@ Review of the revision C plan
        that reads the status while a new snapshot is taken would catch the
        second and third.
      - Sign-off mutants on the revision C RTL (runs record *Revision C*).
+
+Review of the compact outline plan
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - Q1
+     - The compact core gives 61% utilization at synthesis and about 68%
+       at the final, while the floorplan check failed a placed design
+       outside 52 to 60% and the utilization check held the final to the
+       same range, so CI would fail once the compact outline was placed.
+     - high
+     - The slot sets the compact outline's utilization. Each outline's
+       settings row holds its range (52 to 60% released, 60 to 72%
+       compact), and both checks read it.
+     - Floorplan check on both placed designs in CI and utilization check
+       in the own checks of both finals. Each range was seen failing on
+       the other outline's figure: 55.1% and 66.2% placed, 56.5% and 67.7%
+       final (runs record *Compact outline: topology and floorplan*).
+   * - Q2
+     - Kept in the released topology, the band shrinks from 374.4 to about
+       290 um for the same nets, while the released global route already
+       ends over the adjusted capacity there.
+     - high
+     - Both topologies are placed and routed globally in the compact
+       outline first, and the better one goes on. The plan's end bays
+       (windows stacked beside the table rows) were tried against the
+       released window row.
+     - Runs record *Compact outline: topology and floorplan*. The band did
+       not bind in either topology (under 15 overflowing edges). The limit
+       was the south strip and the table gaps, and the end bays closed the
+       strip's ends: 374 edges short of tracks after the tree against 60.
+       The window row went on with a 20-row strip and 80 um gaps, and its
+       global route ended with none short (tightest 105%). This departs
+       from the plan's topology, for the cause measured there.
+   * - Q3
+     - A core of 4004.7 x 871.7 um is not whole sites and rows, and the
+       die goals alone would pass a die wider than the slot.
+     - medium
+     - The outline is stated in sites and rows, 8329 by 231 (die 4018.08 x
+       895.86 um, 3,599,637 um2), and the locked limits add the die width
+       and height.
+     - Floorplan check of the sites and rows from the settings row (seen
+       failing on the released die, runs record *Compact outline:
+       topology and floorplan*); sign-off goals on the compact final.
+   * - Q4
+     - A core width that leaves a last tile column of a few um lets the
+       spares stage put a group there that the legalizer cannot place.
+     - medium
+     - Core widths that leave a last column under 20 um are not used. The
+       chosen core leaves 197.92 um.
+     - Own tile check on the compact final: 70 of 100 tiles have free
+       rows, each with a spare group and decap, no stray spare cell; spare
+       map in ``views/compact/spare_map.csv``.
+   * - Q5
+     - A tree spacing set from wire length for both outlines would rebuild
+       the released tree, change its GDS and risk its 1 ps of skew margin,
+       and the floorplan check hard-coded the released outline.
+     - medium
+     - One settings row per outline, the released row holding the released
+       values exactly (600 um spacing and stage length, 16 strip rows,
+       60 um gaps, 52 to 60%). Window leads stay about 0.5 ns and table
+       leads at least 0.45 ns to their own capture registers.
+     - The released GDS was rebuilt from the settings rows byte for byte
+       (442e5902...ffafb) after each change to a shared script, and by the
+       release run. Own skew check on both finals: 0.349 ns released,
+       0.309 ns compact, table leads at least 0.617 ns compact.
