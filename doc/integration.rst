@@ -114,6 +114,106 @@ are those of revision B. What changes for the integrator:
   scan description names the gated flops by their new names (for example
   ``u_llr.g_entry[2].beat``), and the chains hold 1,134 or 1,135 flops.
 
+Compact outline
+---------------
+
+The compact outline is a second layout of revision C for a receiver with a
+smaller slot that runs at 30 MBd only. It has the same module, ports,
+function, port budgets and 120 MHz constraints as the released block, and
+its views stand in ``views/compact/`` (LEF, Liberty at three corners, the
+SDC of ``func``, ``shift`` and ``mbist``, the spare map and the scan
+description). What differs for the integrator:
+
+- The die is 4018.08 x 895.86 um (3,599,637 um2, aspect 4.485), placed in
+  R0 or MY as the released block.
+- The pins keep their sides. Samples, ``core_clk`` and ``core_rst_n`` enter
+  north at x = 1986.62 to 2031.94 um, the LLR ports leave south at
+  x = 3285.50 to 3485.38 um, and the AHB, JTAG, scan and fabric ports sit
+  on the west edge at y = 2.00 to 893.44 um.
+- The TopMetal2 strap bands span y = 283.59 to 313.59 um and y = 582.27
+  to 612.27 um (a third and two thirds of the die height), with fill 5 um
+  clear of them and TM2.bR kept as on the released block.
+- The taps are TopMetal1 straps at the positions below. Their currents at
+  120 MHz come from sign-off's drop analysis of the compact final
+  (``make tap-currents`` on the whole run of the runs record *Compact
+  outline: sign-off*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tap centres, x (um), west to east
+     - currents (mA)
+   * - ``VDD``
+     - 444.78, 1200.78, 2032.38, 2788.38, 3619.98
+     - 9.9, 28.1, 30.0, 31.8, 23.1 (122.9 in all)
+   * - ``VSS``
+     - 406.98, 1238.58, 1994.58, 2826.18, 3582.18
+     - 9.9, 28.5, 28.1, 32.7, 23.7 (122.9 in all)
+
+The sign-off power at 1.2 V with the full-rate workload is 147.6 mW, of
+which the logic takes 39.8 mW. The worst static drop inside the block is
+4.06 mV (0.34%) on ``VDD`` and 5.86 mV (0.49%) on ``VSS``, with the taps
+held at the supply.
+
+The clock latencies from the compact outline's timing abstracts (rising
+edge, zero input transition) and the register mean of the own skew check,
+as in *Clocks*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest (ns)
+     - latest (ns)
+     - register mean (ns)
+   * - ``core_clk``
+     - slow
+     - 1.697
+     - 2.509
+     - 2.549
+   * - ``core_clk``
+     - typ
+     - 1.065
+     - 1.599
+     - 1.672
+   * - ``core_clk``
+     - fast
+     - 0.700
+     - 1.080
+     - 1.148
+   * - ``fabric_clk``
+     - slow
+     - 1.256
+     - 1.327
+     - 1.393
+   * - ``fabric_clk``
+     - typ
+     - 0.784
+     - 0.840
+     - 0.892
+   * - ``fabric_clk``
+     - fast
+     - 0.516
+     - 0.563
+     - 0.603
+   * - ``tck``
+     - slow
+     - 0.702
+     - 0.711
+     - 0.886
+   * - ``tck``
+     - typ
+     - 0.456
+     - 0.461
+     - 0.583
+   * - ``tck``
+     - fast
+     - 0.317
+     - 0.326
+     - 0.407
+
 Views
 -----
 
