@@ -43,3 +43,7 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 19_revision_c,56209,signoff (120 and 135 MHz record),1.107,0.0,0.087,,,1046069,56.5,logic power 39.97 and 44.86 mW; setup +1.107 and +0.181 ns; drc with the extra rules 0 markers
 20_release_20,56209,release (120 MHz),1.107,0.0,0.087,,0,1046069,56.5,make signoff --release from a clean clone at b7ac37e: SIGNOFF PASS; GDS identical to the recorded final
 20_release_20,56209,release (135 MHz),0.181,0.0,0.087,,0,1046069,56.5,the same run: SIGNOFF PASS; own checks 8 of 8; 55 min in all
+21_compact_topology,56209,global route (compact outline),1.040,0.0,0.077,5059,,,,window row with the released strip of 16 rows and 60 um gaps: 60 edges short of tracks
+21_compact_topology,56209,global route (compact outline),0.727,0.0,0.067,7981,,,,three window macros stacked in each end bay: 374 edges short of tracks
+21_compact_topology,56209,global route (compact outline),1.100,0.0,0.064,4555,,,,window row with a strip of 20 rows and 80 um gaps: no edge short of tracks; goes on
+22_compact_signoff,56209,signoff (compact outline at 120 MHz),0.942,0.0,0.107,,0,1037940,67.7,whole run with the kit's extra drc rules: SIGNOFF PASS; register skew 0.309 ns; logic power 39.82 mW
