@@ -151,13 +151,12 @@ $(PICTURES)_congestion.png: $(ROUTE_DIR)/groute.def flow/routing_layers.tcl flow
 
 route-picture: $(PICTURES)_routed.png $(PICTURES)_congestion.png
 
-# Both outlines' routed finals at one scale
+# Both outlines' routed finals at one scale, the released one above
 doc/porrima_outlines.png: flow/outline_picture.py
 	$(MAKE) doc/porrima_routed.png OUTLINE=released
 	$(MAKE) doc/porrima_compact_routed.png OUTLINE=compact
-	$(KLAYOUT) -rd first=doc/porrima_routed.png -rd second=doc/porrima_compact_routed.png \
-	    -rd first_label="release 2.0, 4413.12 x 979.02 um" -rd second_label="compact outline, 4018.08 x 895.86 um" \
-	    -rd out=$@ -r flow/outline_picture.py
+	$(KLAYOUT) -rd first=doc/porrima_routed.png -rd second=doc/porrima_compact_routed.png -rd out=$@ \
+	    -r flow/outline_picture.py
 
 outline-picture: doc/porrima_outlines.png
 
