@@ -1,0 +1,52 @@
+CI with both outlines
+=====================
+
+The test command now places both outlines. After synthesis it runs three
+parts side by side (``make -j3``), each printing its output when it ends:
+
+- the sign-off command on the RTL and the bench (lock, design, bench,
+  coverage and mutants at 120 MHz, lock, design and bench at 135 MHz, lock
+  of the compact configuration),
+- the released outline through detailed placement, the placed-design check
+  in all six modes, equivalence of the placed netlist, early sign-off of
+  both grades, the floorplan check, scan shift on the placed netlist and
+  the four-state reset check on the RTL,
+- the compact outline through the same steps in its three modes, with
+  early sign-off of its configuration.
+
+A rehearsal ran ``.ci/run`` with an empty environment (``env -i`` with the
+path only) and an empty ``HOME`` in a clean clone of commit 375e4c5, with
+no other run on the machine beyond a 17 s picture:
+
+.. code-block:: text
+
+   CHECK FLOORPLAN PASS            (both outlines)
+   CHECK PLACED func/shift/mbist PASS (and 135_* on the released outline)
+   Verdict: EQUIVALENT (exit 0)    (both placed netlists)
+   PASS scan_shift: 6 chains of 1134 to 1135 flops (...) 7126 bits shifted back in order
+   CI exit 0 after 1466 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (from the files' times)
+     - wall time
+   * - synthesis
+     - 8 s
+   * - placement of each outline
+     - 20 s
+   * - RTL sign-off (bench, coverage, mutants, then the 135 MHz bench)
+     - 12 min 56 s
+   * - equivalence of each placed netlist, side by side
+     - 1,269 s and 1,257 s
+   * - early sign-off and checks of the released outline after it
+     - 2 min 43 s
+   * - in all
+     - 1,466 s (24.4 min)
+
+The rehearsal passed in 24.4 minutes, over the 20 minutes aimed at (31
+minutes at release 2.0, under load). Equivalence of each placed netlist
+takes 21 minutes of it, and the two run side by side on four threads each
+with 3,000 s of budget. Placement of each outline takes under a minute.
+We did not try more equivalence threads or another split of the proof;
+that is left open.
