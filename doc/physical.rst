@@ -540,8 +540,9 @@ The compact outline is a second layout of the revision C netlist for a
 cost-down receiver's slot of at most 4020.0 x 896.0 um and 3,600,000 um2,
 at 120 MHz only. Each outline has one row of settings in
 ``flow/outlines.tcl`` (sites, rows, topology, strip rows, table gap,
-utilization range, tree spacing and stage length), and every script that
-both outlines share reads its own row. The released row holds the values
+utilization range, tree spacing and stage length, and the shares of the
+width and height at which the taps and the TopMetal2 strap bands stand),
+and every script that both outlines share reads its own row. The released row holds the values
 above, so the released final rebuilds byte for byte. ``make OUTLINE=compact``
 builds the compact outline in ``build/compact``.
 

@@ -279,8 +279,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # SUPPLY PINS
-# Five taps per rail on TopMetal1 near 1/10, 3/10, 5/10, 7/10 and 9/10 of
-# the core width.
+# Five taps per rail on TopMetal1 near the outline's tap shares of the core
+# width.
 foreach net_name {VDD VSS} {
     set bterm [$block findBTerm $net_name]
     if {$bterm eq "NULL"} {
@@ -301,7 +301,7 @@ foreach net_name {VDD VSS} {
         fail "$net_name has [llength $taps] taps, not five"
         continue
     }
-    foreach tap $taps share {0.1 0.3 0.5 0.7 0.9} {
+    foreach tap $taps share [outline tap_shares] {
         set target [expr {$core_left + $share * ($core_right - $core_left)}]
         if {abs($tap - $target) > 75.6} {
             fail [format "%s tap at %.2f is far from %.2f" $net_name $tap $target]

@@ -147,15 +147,15 @@ proc extract_corners {spef} {
 
 # METAL FILL
 # The chip's TopMetal2 supply straps cross the block along the long axis in
-# two bands of 30 um, centred at a third and two thirds of the die height,
-# and land on the TopMetal1 taps there. TopMetal2 fill stays 5 um clear of
-# both bands, the kit's TM2.bR spacing to a wide line, so that a strap of up
-# to 30 um fits anywhere in a band.
+# two bands of 30 um, centred at the outline's band shares of the die height
+# (a third and two thirds), and land on the TopMetal1 taps there. TopMetal2
+# fill stays 5 um clear of both bands, the kit's TM2.bR spacing to a wide
+# line, so that a strap of up to 30 um fits anywhere in a band.
 proc topmetal2_bands {} {
     set block [ord::get_db_block]
     set height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
     set bands {}
-    foreach share {0.3333 0.6667} {
+    foreach share [outline band_shares] {
         set centre [expr {round($height * $share / 0.01) * 0.01}]
         lappend bands [list [expr {$centre - 15.0}] [expr {$centre + 15.0}]]
     }

@@ -12,14 +12,19 @@
 #   utilization       cells and macros over the core, placed and final (%)
 #   tree_spacing      the tree builder's repeater spacing (um)
 #   stage_length      longest stage of a macro clock branch (um)
+#   tap_shares        supply taps per rail, as shares of the core width
+#   band_shares       centres of the TopMetal2 strap bands, as shares of the
+#                     die height
 set outline_rows {
     released {
         sites 9152 rows 253 topology north_row strip_rows 16 table_gap 60.0
         utilization {52 60} tree_spacing 600 stage_length 600.0
+        tap_shares {0.1 0.3 0.5 0.7 0.9} band_shares {0.3333 0.6667}
     }
     compact {
         sites 8329 rows 231 topology north_row strip_rows 20 table_gap 80.0
         utilization {60 72} tree_spacing 600 stage_length 600.0
+        tap_shares {0.1 0.3 0.5 0.7 0.9} band_shares {0.3333 0.6667}
     }
 }
 

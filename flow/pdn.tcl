@@ -39,8 +39,8 @@ add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
 pdngen -failed_via_report $build/pdn_failed_vias.rpt
 
 # SUPPLY PINS
-# Supply enters at five taps per rail, on the TopMetal1 straps nearest 1/10,
-# 3/10, 5/10, 7/10 and 9/10 of the core width.
+# Supply enters at five taps per rail, on the TopMetal1 straps nearest the
+# outline's tap shares of the core width (1/10, 3/10, 5/10, 7/10 and 9/10).
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
@@ -58,7 +58,7 @@ foreach net_name {VDD VSS} {
     set bterm [odb::dbBTerm_create $net $net_name]
     $bterm setIoType INOUT
     $bterm setSigType [$net getSigType]
-    foreach share {0.1 0.3 0.5 0.7 0.9} {
+    foreach share [outline tap_shares] {
         set target [expr {$core_left + $share * $core_width}]
         set nearest [lindex [lsort -real -index 0 [lmap strap $straps {
             list [expr {abs([lindex $strap 0] - $target)}] [lindex $strap 1]
