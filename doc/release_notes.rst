@@ -15,6 +15,11 @@ README (*Results*, *Status*).
      - grades
      - rebuilds from
      - runs record
+   * - 2.1
+     - revision C in two outlines: the released one and the compact one
+     - 120 MHz, 135 MHz; compact outline 120 MHz
+     - commit 0da2f7e
+     - *Release 2.1*
    * - 2.0
      - revision C, the power respin
      - 120 MHz, 135 MHz
@@ -35,6 +40,57 @@ README (*Results*, *Status*).
      - 120 MHz
      - commit c8e78d6
      - *Release 1.0*
+
+Release 2.1
+-----------
+
+Release 2.1 adds the compact outline, a second layout of the revision C
+netlist for a receiver slot of at most 4020.0 x 896.0 um at 120 MHz, beside
+the released outline, which is unchanged (runs records *Compact outline:
+topology and floorplan*, *Compact outline: sign-off*, *Release 2.1*). The
+compact die is 4018.08 x 895.86 um (3,599,637 um2, 83% of the released
+die), in the released topology with a 20-row south strip and 80 um table
+gaps.
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of 0da2f7e
+rebuilt both finals, the released one byte for byte release 2.0's (GDS
+SHA-256 442e5902...ffafb) and the compact one equal to the final that its
+records were made on (8e49cca9...2eac), and gave SIGNOFF PASS with nothing
+open for ``porrima``, ``porrima_135`` and ``porrima_compact`` (32 checks
+each, 2 not applicable; rebuilt views equal, 12 planted faults caught,
+record within its bars). The own checks passed 8 of 8 on each final, all in
+88 minutes. The release runs leave the kit's extra DRC rules out at this
+size. They ran on the same GDS files elsewhere: release 2.0's in a drc-only
+run, the compact one inside its whole sign-off run (0 markers of 862 rules
+each).
+
+- Closed: every target of the README's *Results* table for both outlines,
+  the compact slot's goals, and the review rows Q1 to Q5.
+- Open: the open points of the README (*Status*).
+
+Changes since release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- One settings row per outline in ``flow/outlines.tcl`` (sites, rows,
+  topology, strip rows, table gap, utilization range, tree spacing and
+  stage length, tap and strap band shares), read by the floorplan, grid,
+  tree, fill and views scripts and by the floorplan and utilization checks.
+  ``OUTLINE=compact`` builds the compact outline in ``build/compact``. The
+  released row rebuilds release 2.0's final byte for byte.
+- ``signoff/porrima_compact.toml`` with the compact slot's locked limits and
+  its own planted faults, and the compact views in ``views/compact/``.
+- The floorplan and utilization checks take their range from the
+  outline's row (52 to 60% released, 60 to 72% compact).
+- The floorplan script can stack the window macros in the end bays
+  (``OUTLINE_TOPOLOGY=end_bays``), as tried for the compact outline.
+- The congestion target routes the placed design with the routing stages'
+  layer adjustments, and pictures are named per outline.
+- CI places both outlines side by side with the RTL checks.
+- ``make signoff`` rebuilds both outlines side by side and signs off all
+  three configurations with the own checks on both finals.
+- A short README with a picture of both outlines (``make
+  outline-picture``), these release notes, and the clock-tree picture in
+  the physical plan.
 
 Release 2.0
 -----------

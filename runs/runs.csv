@@ -47,3 +47,6 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 21_compact_topology,56209,global route (compact outline),0.727,0.0,0.067,7981,,,,three window macros stacked in each end bay: 374 edges short of tracks
 21_compact_topology,56209,global route (compact outline),1.100,0.0,0.064,4555,,,,window row with a strip of 20 rows and 80 um gaps: no edge short of tracks; goes on
 22_compact_signoff,56209,signoff (compact outline at 120 MHz),0.942,0.0,0.107,,0,1037940,67.7,whole run with the kit's extra drc rules: SIGNOFF PASS; register skew 0.309 ns; logic power 39.82 mW
+24_release_21,56209,release (120 MHz),1.107,0.0,0.087,,0,1046069,56.5,make signoff --release from a clean clone at 0da2f7e: SIGNOFF PASS; GDS identical to release 2.0's
+24_release_21,56209,release (135 MHz),0.181,0.0,0.087,,0,1046069,56.5,the same run: SIGNOFF PASS
+24_release_21,56209,release (compact outline at 120 MHz),0.942,0.0,0.107,,0,1037944,67.7,the same run: SIGNOFF PASS; own checks 8 of 8 on both finals; 88 min in all

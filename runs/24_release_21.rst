@@ -1,0 +1,90 @@
+Release 2.1
+===========
+
+Release 2.1 is commit 0da2f7e: revision C in the released outline, as at
+release 2.0, and in the compact outline (runs records *Compact outline:
+topology and floorplan* and *Compact outline: sign-off*).
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean clone of 0da2f7e
+with an empty ``build/`` (a link to an empty folder). It synthesized the
+netlist once, rebuilt both outlines side by side to their GDS and views,
+then ran the three configurations one after the other, each outline
+followed by its own checks. It took 88 min 33 s and ended with exit 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS porrima: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS porrima_135: 32 passed; not applicable: frozen, levels
+   PASS signoff-own: 8 checks
+   SIGNOFF PASS porrima_compact: 32 passed; not applicable: frozen, levels
+   PASS signoff-own: 8 checks
+
+Both GDS files equal the finals that the records were made on:
+
+.. code-block:: text
+
+   442e5902717b864b1cb1a5378548111d77cbfd21bf8cdeb8cd8334dcf23ffafb  build/final/porrima.gds          (release 2.0's)
+   8e49cca9e16c221d09dc60171eaaf6143e2e1164dd8edc45d60c3dd3772f2eac  build/compact/final/porrima.gds
+
+The products that stay in the build (``views/SHA256SUMS`` of each outline):
+
+.. code-block:: text
+
+   # released outline: sha256 bytes file
+   442e5902717b864b1cb1a5378548111d77cbfd21bf8cdeb8cd8334dcf23ffafb  152220800  porrima.gds
+   0b1a3e78bb5c641b451fce22ff73ed83a2168576f5648ce7b794c1b17756eb64  8403675  porrima.v
+   bb9bd40d17f712894d247b8bec97b753b3aa405ae0f879e71e01de2bf9290398  20102662  porrima_supplies.v
+   05b5c56c0436b774e64b7add3ac442d1bb23a2c880b0153c6d8199d07d1f1226  111303469  porrima.spef
+   # compact outline: sha256 bytes file
+   8e49cca9e16c221d09dc60171eaaf6143e2e1164dd8edc45d60c3dd3772f2eac  128974840  porrima.gds
+   d1801dcadf9673b1960f348260f6ab9b538db6df088aa39f84ad2868134c1473  8334081  porrima.v
+   42071b9fe70159f31425b5d6ad6caab75147a274740d9a58703593644ef246de  16488177  porrima_supplies.v
+   0dcba81988a727d2c97ed9c91584d7f95a774b443c08f7869f6f3e61d413e130  111223147  porrima.spef
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (release run)
+     - porrima, 120 MHz
+     - porrima_135
+     - porrima_compact, 120 MHz
+   * - setup WNS, slow corner
+     - +1.107 ns
+     - +0.181 ns
+     - +0.942 ns
+   * - hold WNS, fast corner
+     - +0.087 ns
+     - +0.087 ns
+     - +0.107 ns
+   * - power, of it logic
+     - 147.7 mW, 39.97 mW
+     - 166.1 mW, 44.86 mW
+     - 147.6 mW, 39.82 mW
+   * - worst static drop
+     - 0.36%
+     - 0.40%
+     - 0.49%
+   * - drc, deck
+     - 590 rules and density, 0 markers
+     - 590 rules, 0 markers
+     - 590 rules, 0 markers
+   * - faults, rebuilt, record
+     - 12 of 12, 9 of 9, pass
+     - 12 of 12, 9 of 9, pass
+     - 12 of 12, 9 of 9, pass
+   * - own checks
+     - 8 of 8 (skew 0.349 ns, clock slew 172 ps, utilization 56.5%)
+     - the same final
+     - 8 of 8 (skew 0.309 ns, clock slew 190 ps, utilization 67.7%)
+
+The release runs leave the kit's extra DRC rules out at this size (590 of
+862 rules). They passed on the same GDS files in other runs: release 2.0's
+in a drc-only run of its own (runs record *Release 2.0*, 0 markers of 862
+rules), the compact one inside its whole sign-off run (runs record
+*Compact outline: sign-off*, 0 markers of 862 rules).
+
+A first release run, at commit 6c81d7b, was stopped by its process group
+25 s after its start, before any sign-off, to move the tap and strap band
+shares into the outline settings. Both finals were then rebuilt in the
+working build and their GDS files were unchanged, and this run started
+from the new commit.
