@@ -53,7 +53,7 @@ clock: ['core_clk', 'fabric_clk', 'tck']
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
-threads: 4
+threads: 6
 budget_wall_s: 3000
 report_json: 'report.json'
 log_file: 'eqcheck.log'
