@@ -46,7 +46,50 @@ no other run on the machine beyond a 17 s picture:
 
 The rehearsal passed in 24.4 minutes, over the 20 minutes aimed at (31
 minutes at release 2.0, under load). Equivalence of each placed netlist
-takes 21 minutes of it, and the two run side by side on four threads each
-with 3,000 s of budget. Placement of each outline takes under a minute.
-We did not try more equivalence threads or another split of the proof;
-that is left open.
+took 21 minutes of it, side by side on four threads each with 3,000 s of
+budget, and once the RTL checks had ended the machine ran those two proofs
+alone on eight of its fifteen cores. Placement of each outline takes under
+half a minute.
+
+Six threads for equivalence
+---------------------------
+
+The equivalence job was given six threads (``tools/eqcheck.sh``), so that
+the two proofs fill twelve cores. A second rehearsal, in a clean clone of
+commit 1e8ca93 and again with no other run on the machine:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0)    (released placed netlist, 64 s)
+   Verdict: EQUIVALENT (exit 0)    (compact placed netlist, 66 s)
+   CI exit 0 after 740 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (from the files' times)
+     - four threads
+     - six threads
+   * - synthesis
+     - 8 s
+     - 7 s
+   * - placement of each outline
+     - 20 s
+     - 20 s
+   * - equivalence of each placed netlist
+     - 1,269 s and 1,257 s
+     - 64 s and 66 s
+   * - each outline's checks done
+     - 24 min
+     - 5 min
+   * - RTL sign-off (bench, coverage, mutants, then the 135 MHz bench)
+     - 12 min 56 s
+     - 12 min 14 s
+   * - in all
+     - 1,466 s (24.4 min)
+     - 740 s (12.3 min)
+
+The proofs took a twentieth of the time, far more than the added threads
+explain. We did not find out why the four-thread proofs took so long (the
+job and its inputs were otherwise the same); their logs only give the
+verdict. The RTL sign-off is now the long part of CI.
