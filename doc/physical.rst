@@ -634,9 +634,10 @@ reading the checkpoint of the stage before and writing its own:
 ``stitch.tcl`` and ``dplace.tcl``, then ``spares.tcl``, ``cts.tcl``,
 ``groute.tcl``, ``decap.tcl``, ``droute.tcl``, ``fill.tcl``, ``eco.tcl``
 and ``final.tcl`` (``flow/backend.mk``). Every stage reads the 135 MHz
-functional constraints. The Makefile runs a stage again only when the hash
-of its inputs changes. ``make ci-flow`` runs synthesis to detailed
-placement, the placed-design checks in every mode of both grades, the
-equivalence check, the early sign-off of both grades and the floorplan
-check. The tools behind each step are
+functional constraints on the released outline and the 120 MHz ones on the
+compact outline. The Makefile runs a stage again only when the hash of its
+inputs changes. ``make ci-flow`` runs an outline from synthesis to
+detailed placement, the placed-design checks in each of its modes, the
+equivalence check, the early sign-off of its configurations and the
+floorplan check, and ``make test`` runs it for both outlines side by side. The tools behind each step are
 listed in ``tools/README.rst``.
