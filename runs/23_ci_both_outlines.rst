@@ -93,3 +93,6 @@ The proofs took a twentieth of the time, far more than the added threads
 explain. We did not find out why the four-thread proofs took so long (the
 job and its inputs were otherwise the same); their logs only give the
 verdict. The RTL sign-off is now the long part of CI.
+
+A third rehearsal in a clean clone of commit 44d8703 (documents changed
+since) passed in 675 s.
