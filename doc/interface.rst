@@ -210,6 +210,24 @@ The status registers (0x020 to 0x02C) are copies that the core refreshes
 through a handshake every few fabric cycles; a read returns the last complete
 copy, never a mix of two.
 
+Status refresh
+~~~~~~~~~~~~~~
+
+The fabric side raises its request whenever the acknowledge of the last
+snapshot has fallen. The request reaches the core through a two-flop
+synchronizer, and the core takes the snapshot of all four words and raises its
+acknowledge at the next ``core_clk`` edge. The acknowledge returns through two
+flops in the fabric domain, and the copy changes at the third ``fabric_clk``
+edge after the core edge of the snapshot. A read returns the new copy when its
+data phase ends after that edge, and the old one otherwise.
+
+A core reset holds the core side idle, and the copy keeps the last snapshot.
+With the reset held for at least eight ``fabric_clk`` cycles the fabric side
+waits with its request raised, so after the release of ``core_rst_n`` the core
+takes its first snapshot at the fifth ``core_clk`` edge (two for the reset
+synchronizer, two for the request), and the status registers read their reset
+values from the third ``fabric_clk`` edge after it.
+
 Gain transfer
 ~~~~~~~~~~~~~
 
@@ -362,6 +380,10 @@ Requests that meet
    * - fabric reset during a gain or status transfer
      - the fabric half returns to idle and starts a new transfer of the
        defaults; the status copy is refreshed by the next transfer
+   * - status read while a new snapshot is copied
+     - the read returns the new copy if its data phase ends after the third
+       ``fabric_clk`` edge that follows the snapshot (see `Status refresh`_),
+       else the previous copy
    * - core reset in mid-traffic
      - all segments, tables and the readout are cleared; the LLR stream
        stops at once (``m_axis_tvalid``, ``m_axis_tlast`` and

@@ -2318,6 +2318,105 @@ module porrima_tb;
   int    watchdog_cycles = 400000;
   string run_names[$];
 
+  // STATUS REFRESH AT A CORE RESET RELEASE
+  // The core reset is held for more than eight fabric cycles, so the fabric
+  // waits with its request raised and the core takes its first snapshot at
+  // the fifth core edge after the release. The release is placed so that no
+  // fabric edge lies within 1 ns of that core edge, since equal edge times
+  // would leave the synchronizer's first sample to the simulator.
+  task automatic run_status_refresh();
+    logic [31:0] old_copy;
+    real         core_step;
+    real         fabric_step;
+    real         fabric_edge;
+    real         snapshot_edge;
+    real         refresh_edge = 0.0;
+    real         sample_times[$];
+    logic [31:0] sample_values[$];
+    bit          reads_done = 1'b0;
+    int          early = 0;
+    int          late = 0;
+    ahb_read(STATUS0_ADDRESS, old_copy);
+    check(old_copy !== 32'h0 && !$isunknown(old_copy),
+          $sformatf("STATUS0 reads 0x%08h ahead of the refresh case, which needs a count to clear", old_copy));
+
+    @(posedge core_clk);
+    #(core_skew / 2.0);
+    core_rst_n = 1'b0;
+    fork
+      begin
+        @(posedge core_clk);
+        core_step = $realtime;
+        @(posedge core_clk);
+        core_step = $realtime - core_step;
+      end
+      begin
+        @(posedge fabric_clk);
+        fabric_step = $realtime;
+        @(posedge fabric_clk);
+        fabric_edge = $realtime;
+        fabric_step = fabric_edge - fabric_step;
+      end
+    join
+    repeat (16) @(posedge core_clk);
+
+    // release edge
+    forever begin
+      @(posedge core_clk);
+      snapshot_edge = $realtime + 5.0 * core_step;
+      while (fabric_edge < snapshot_edge)
+        fabric_edge += fabric_step;
+      if (fabric_edge - snapshot_edge >= 1.0 && snapshot_edge - (fabric_edge - fabric_step) >= 1.0)
+        break;
+    end
+    #(core_skew / 2.0);
+    core_rst_n = 1'b1;
+
+    fork
+      begin
+        repeat (5) @(posedge core_clk);
+        snapshot_edge = $realtime;
+        repeat (3) @(posedge fabric_clk);
+        refresh_edge = $realtime;
+      end
+      begin
+        idle_gaps = 1'b0;
+        repeat (14)
+          queue_op(1'b0, STATUS0_ADDRESS, '0);
+        ahb_execute();
+        idle_gaps = 1'b1;
+        reads_done = 1'b1;
+      end
+      while (!reads_done) begin
+        @(negedge fabric_clk);
+        if (data_owner == 2'd1 && ahb_hready === 1'b1) begin
+          sample_times.push_back($realtime);
+          sample_values.push_back(ahb_hrdata);
+        end
+      end
+    join
+
+    check(refresh_edge - snapshot_edge - 2.0 * fabric_step >= 1.0 && refresh_edge - snapshot_edge - 3.0 * fabric_step <= -1.0,
+          $sformatf("fabric edge within 1 ns of the snapshot edge at %0.3f ns, the case is not decided", snapshot_edge));
+    foreach (sample_times[index]) begin
+      if (sample_times[index] < refresh_edge) begin
+        early++;
+        check(sample_values[index] === old_copy,
+              $sformatf("STATUS0 read 0x%08h at %0.3f ns, before the refresh at %0.3f ns, expected the old copy 0x%08h",
+                        sample_values[index], sample_times[index], refresh_edge, old_copy));
+      end else begin
+        late++;
+        check(sample_values[index] === 32'h0,
+              $sformatf("STATUS0 read 0x%08h at %0.3f ns, after the refresh at %0.3f ns, expected the reset copy 0",
+                        sample_values[index], sample_times[index], refresh_edge));
+      end
+    end
+    check(early > 0 && late > 0, $sformatf("%0d reads before and %0d after the refresh at %0.3f ns, need both",
+                                           early, late, refresh_edge));
+    $display("status_refresh: snapshot at %0.3f ns, copy at %0.3f ns, %0d reads before and %0d after",
+             snapshot_edge, refresh_edge, early, late);
+  endtask
+
   function automatic bit first_only(input string name);
     return name == "workload" || name == "stalls" || name == "framing" || name == "gains" || name == "core_reset"
         || name == "fabric_reset" || name == "resets" || name == "bist" || name == "pilot_hold" || name == "queued"
@@ -2370,6 +2469,8 @@ module porrima_tb;
       run_error_reset();
     else if (name == "idcode")
       run_idcode();
+    else if (name == "status_refresh")
+      run_status_refresh();
     else
       report_failure($sformatf("unknown run %s", name));
   endtask
