@@ -39,7 +39,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_SDC := constraints/porrima_135_func.sdc
 
 include tools/tools.mk
--include tools/checks_tools.mk checks/checks.mk
+-include tools/checks_tools.mk checks/checks.mk checks/proofs.mk
 -include flow/backend.mk
 -include flow/eco.mk
 -include flow/eco_route.mk
@@ -154,6 +154,7 @@ ci-flow:
 ci-released:
 	$(MAKE) ci-flow
 	$(MAKE) check-x-after-reset-rtl
+	$(MAKE) proof-capture-gate
 
 ci-compact:
 	$(MAKE) ci-flow OUTLINE=compact
