@@ -585,21 +585,44 @@ Review of the revision C plan
        own capture register by at least 0.587 ns; sign-off slack at both
        grades.
    * - P5
-     - Three mutants in the changed lines survive the locked bench. A test
-       enable stuck at 1 on a capture gate only keeps its clock running.
-       ``clear`` stuck at 0 in the noise count's enable is hidden because
-       every ``clear`` in the bench's runs comes with a ``seed_load``,
-       which zeros the count too. ``status_req`` inverted in the enable of
-       ``status_copy`` lets the copy load while the request is low and the
-       acknowledge high, a handshake phase later, from the snapshot that the
-       core still holds, so the reads return the same word. Both reasons
-       come from reading the RTL; no simulation was made to confirm them.
+     - Three mutants in the changed lines survived the revision C bench.
+       Each was first simulated on a mutated copy of the RTL (runs record
+       *Bench for the revision C survivors*), which corrected two of the
+       reasons given at release 2.0:
+
+       - 17, test enable stuck at 1 on the capture gate of table macro
+         ``u_tab_b0_m1``. The capture register then loads at every edge.
+         The macro output changes only at an edge that samples a read, so
+         from the edge after the first read on the register holds the same
+         word as the gated one. Before that read both hold an unloaded
+         register, and the readout and the BIST compare take the register
+         only after a read of its macro. No port can show it.
+       - 93, ``clear`` stuck at 0 in the noise count's enable. The BIST
+         clear comes alone, not with a seed load (in run ``bist`` the count
+         stayed at 748). The count is read only with a decision, and none
+         comes between the clear and the next seed load, which zeros it:
+         the clear ends a BIST run, after March C- with the function
+         stopped and idle, and a decision needs a segment start, whose seed
+         load comes first. No port can show it, as for survivor 94 of
+         release 1.1.
+       - 100, ``status_req`` inverted in the enable of ``status_copy``. The
+         copy takes the same snapshot one fabric cycle late at every
+         refresh, so a read in that cycle returns the previous copy. Each
+         bench run had 7 to 175 such cycles, and no read fell in one with a
+         changed word, so every run passed.
      - low
-     - None in the RTL: the bench is locked for revision C, so no test was
-       added. A bench case with ``clear`` apart from ``seed_load`` and one
-       that reads the status while a new snapshot is taken would catch the
-       second and third.
-     - Sign-off mutants on the revision C RTL (runs record *Revision C*).
+     - 100 is caught by bench run ``status_refresh``, which follows
+       ``core_reset``: it holds a core reset until the fabric waits, reads
+       STATUS0 in every fabric cycle across the release and checks the old
+       copy before and the reset copy from the third fabric edge after the
+       core's fifth edge, as `Porrima-JMD interface`, *Status refresh*,
+       now states. 17 is shown by the capture gate proof
+       (``make proof-capture-gate``), a k-induction over two copies of
+       ``sram_table`` on one macro model with the test enable at 0 and 1;
+       its claim made from the first edge fails, as it must. 93 has no
+       test.
+     - Sign-off mutants before and after, bench runs on the mutated copies
+       and the proof (runs record *Bench for the revision C survivors*).
 
 Review of the compact outline plan
 ----------------------------------
