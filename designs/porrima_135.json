@@ -48,7 +48,7 @@
       "+test=stalls",
       "+test=framing",
       "+test=gains,unmapped",
-      "+test=core_reset",
+      "+test=core_reset,status_refresh",
       "+test=fabric_reset,error_reset",
       "+test=resets",
       "+test=bist",
