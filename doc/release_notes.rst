@@ -15,6 +15,11 @@ README (*Results*, *Status*).
      - grades
      - rebuilds from
      - runs record
+   * - 2.2
+     - release 2.1 with a bench and a proof for the revision C survivors
+     - 120 MHz, 135 MHz; compact outline 120 MHz
+     - commit 90c6a9f
+     - *Release 2.2*
    * - 2.1
      - revision C in two outlines: the released one and the compact one
      - 120 MHz, 135 MHz; compact outline 120 MHz
@@ -40,6 +45,32 @@ README (*Results*, *Status*).
      - 120 MHz
      - commit c8e78d6
      - *Release 1.0*
+
+Release 2.2
+-----------
+
+Release 2.2 changes neither the RTL nor either layout of release 2.1. It
+answers the three mutants that survived the revision C bench in changed
+lines (runs record *Bench for the revision C survivors*, review row P5):
+
+- The interface document states when a status read meets a refresh
+  (*Status refresh*), and the new bench run ``status_refresh``, after
+  ``core_reset`` in both grades, checks it across a core reset release. It
+  catches mutant 100, whose status copy loads one fabric cycle late.
+- ``make proof-capture-gate`` proves that a table capture register holds
+  the same word with its gate's test enable high from the edge after the
+  first read, which answers mutant 17. CI runs it.
+- Mutant 93 has no test: the BIST clear that it loses only zeros a count
+  that the next seed load zeros again before any decision reads it.
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of 90c6a9f
+rebuilt both finals byte for byte release 2.1's (released GDS SHA-256
+442e5902...ffafb, compact 8e49cca9...2eac, netlists and parasitics equal
+too) and gave SIGNOFF PASS with nothing open for ``porrima``,
+``porrima_135`` and ``porrima_compact`` (32 checks each, 2 not applicable),
+with the new run in the bench and the gate-level check of each
+configuration, and the own checks passed 8 of 8 on both finals, in 95 min
+(runs record *Release 2.2*). The figures are release 2.1's.
 
 Release 2.1
 -----------

@@ -50,3 +50,6 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 24_release_21,56209,release (120 MHz),1.107,0.0,0.087,,0,1046069,56.5,make signoff --release from a clean clone at 0da2f7e: SIGNOFF PASS; GDS identical to release 2.0's
 24_release_21,56209,release (135 MHz),0.181,0.0,0.087,,0,1046069,56.5,the same run: SIGNOFF PASS
 24_release_21,56209,release (compact outline at 120 MHz),0.942,0.0,0.107,,0,1037944,67.7,the same run: SIGNOFF PASS; own checks 8 of 8 on both finals; 88 min in all
+26_release_22,56209,release (120 MHz),1.107,0.0,0.087,,0,1046069,56.5,make signoff --release from a clean clone at 90c6a9f with the status refresh run: SIGNOFF PASS; GDS identical to release 2.1's
+26_release_22,56209,release (135 MHz),0.181,0.0,0.087,,0,1046069,56.5,the same run: SIGNOFF PASS
+26_release_22,56209,release (compact outline at 120 MHz),0.942,0.0,0.107,,0,1037944,67.7,the same run: SIGNOFF PASS; own checks 8 of 8 on both finals; 95 min in all
