@@ -76,9 +76,14 @@ and checks the old copy before the third fabric edge and 0 after it.
    RTL, 7.407 ns:   status_refresh: snapshot at 2520891.644 ns, copy at 2520929.740 ns, 4 reads before and 10 after
    mutant 100:      ERROR 2521069.747 ns, core cycle 340318: STATUS0 read 0x00000001 at 2520936.407 ns, after the refresh at 2520929.740 ns, expected the reset copy 0
 
-The case's own guard, which fails the run when a fabric edge lies within
-1 ns of the snapshot edge, was not seen failing: the release is placed
-before it is checked.
+The case's own guard fails the run when a fabric edge lies within 1 ns of
+the snapshot edge. The release is placed before the guard checks it, so the
+guard was seen failing on a copy of the bench whose margin was raised to
+100 ns, which no placement meets:
+
+.. code-block:: text
+
+   ERROR 2835685.477 ns, core cycle 340255: fabric edge within 1 ns of the snapshot edge at 2835511.256 ns, the case is not decided
 
 Capture gate proof
 ------------------

@@ -94,3 +94,23 @@ A first release run, at commit 8a94307, was stopped by its process group in
 synthesis and placement, before any sign-off, because the 135 MHz design
 file still ran ``core_reset`` without the new run. Commit 90c6a9f adds the
 run there, and this release run started from a new clean clone.
+
+CI rehearsal
+------------
+
+``.ci/run`` ran with an empty environment (``env -i`` with the path only)
+and an empty ``HOME`` in a clean clone of commit 72c8085 (the release commit
+with the first runs record), right after the release run, with nothing else
+on the machine. It passed in 11 min 48 s (exit 0), with the RTL sign-off as
+the longest part:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 298 s       (120 MHz, with test=core_reset,status_refresh)
+   PASS  coverage     3 of 3 items passed, 299 s
+   PASS  mutants      2 of 2 items passed, 594 s
+   PASS  bench        17 of 17 items passed, 106 s       (135 MHz)
+   Verdict: EQUIVALENT (exit 0)                          (both placed netlists)
+   [capture_gate_proof] DONE (PASS, rc=0)
+   [capture_gate_first_edge] DONE (FAIL, rc=0)           (expected to fail)
+
