@@ -46,7 +46,11 @@ at 8.333 ns, seed 1.
   a seed load) was wrong. The clear is the last step of a BIST run, after
   March C- with the function stopped and idle, and decisions need a segment
   start, whose seed load comes first, so the count is never read between
-  the two. No test can show this mutant, as for survivor 94 of release 1.1.
+  the two. The stages from the window read port to the decision
+  (``candidate_gen``, ``metric_array``, ``pair_search``) take no stop or
+  stall input, so the last decision of an abandoned segment leaves them a
+  fixed number of cycles after its last read, thousands of cycles before
+  the clear. No test can show this mutant, as for survivor 94 of release 1.1.
 - 100: the shadow copy took the same snapshot one fabric cycle after the
   real one at every refresh. The runs had 7 (``resets``) to 175
   (``core_reset``) fabric cycles in which the two copies differed, none of
