@@ -40,6 +40,7 @@ SYNTH_SDC := constraints/porrima_135_func.sdc
 
 include tools/tools.mk
 -include tools/checks_tools.mk checks/checks.mk checks/proofs.mk
+-include checks/abstract.mk checks/trial.mk checks/trial_layout.mk checks/timing_abstract.mk checks/handoff.mk
 -include flow/backend.mk
 -include flow/eco.mk
 -include flow/eco_route.mk

@@ -72,6 +72,41 @@ command = "make check-skew"
 says = "register skew over 0.350 ns"
 needs = ["build/final/porrima.odb", "build/final/porrima.def"]
 
+# HAND-OFF TRIALS
+# Each fault damages the copy's committed abstract, and the check that reads
+# it as a chip top does must fail.
+
+[[fault]]
+name = "moved_lef_pin"
+build = "python3 tests/faults/move_lef_pin.py"
+command = "make check-abstract"
+says = "ahb_hwdata[5]: no GDS pin shape of its net on Metal3"
+needs = ["build/final/porrima.gds", "build/final/porrima.def"]
+
+[[fault]]
+name = "trial_pin_under_obstruction"
+build = '''sed -i '/^  PIN tdo$/,/^  END tdo$/s/LAYER Metal3 ;/LAYER Metal1 ;/' views/porrima.lef'''
+command = "make trial-route"
+says = "detailed routing stopped"
+
+[[fault]]
+name = "trial_strap_bands_lost"
+build = '''sed -i '/^    LAYER TopMetal2 ;$/,/^  END$/{/RECT/d}' views/porrima.lef'''
+command = "make trial-route"
+says = "TopMetal2 gap of the abstract gives a band of"
+
+[[fault]]
+name = "trial_tap_short"
+build = '''sed -i '/^  PIN VDD$/,/^  END VDD$/s/ 14.49 / 400 /' views/porrima.lef'''
+command = "make trial-route"
+says = "does not cross its strap"
+
+[[fault]]
+name = "trial_antenna_gate"
+build = '''sed -i '/^  PIN tdi$/,/^  END tdi$/s/ANTENNAGATEAREA [0-9.]*/ANTENNAGATEAREA 0.0001/' views/porrima.lef'''
+command = "make trial-route"
+says = "antennas 1"
+
 # BENCH
 # A patch of the RTL that the bench's own assertions must catch.
 

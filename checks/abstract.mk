@@ -1,0 +1,17 @@
+# ABSTRACT AGAINST LAYOUT
+# The committed LEF of the outline against its final GDS and DEF, with the
+# strap bands and tap centres taken from the integration notes.
+PYTHON_EXE ?= python3
+ABSTRACT_OUT = $(OUTLINE_DIR)/checks/abstract
+ABSTRACT_TIMEOUT = 900
+
+check-abstract:
+	@mkdir -p $(ABSTRACT_OUT)
+	@timeout $(ABSTRACT_TIMEOUT) $(PYTHON_EXE) checks/abstract.py --outline $(OUTLINE) \
+	    --lef $(VIEWS_COMMIT_DIR)/porrima.lef --gds $(OUTLINE_DIR)/final/porrima.gds --def $(OUTLINE_DIR)/final/porrima.def \
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --notes doc/integration.rst --out $(ABSTRACT_OUT); \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then echo "FAIL abstract: no verdict after $(ABSTRACT_TIMEOUT) s"; fi; \
+	exit $$status
+
+.PHONY: check-abstract
