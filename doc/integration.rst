@@ -108,8 +108,8 @@ are those of revision B. What changes for the integrator:
 - The power is lower (*Power*): 147.7 mW at 120 MHz and 166.1 mW at 135 MHz
   with the full-rate workload, of which the logic takes 40.0 and 44.9 mW.
 - The clock tree is deeper, so the clock latencies in the timing abstracts
-  are larger (*Clocks*), and the top's tree must deliver each clock that
-  much earlier to the block's pin than to its own interface registers.
+  and the arrivals at the reference registers are larger (*Clocks*), and
+  the top moves its port delays by those arrivals.
 - The views in ``views/`` are regenerated from the revision C final. The
   scan description names the gated flops by their new names (for example
   ``u_llr.g_entry[2].beat``), and the chains hold 1,134 or 1,135 flops.
@@ -156,9 +156,23 @@ which the logic takes 39.8 mW. The worst static drop inside the block is
 4.06 mV (0.34%) on ``VDD`` and 5.86 mV (0.49%) on ``VSS``, with the taps
 held at the supply.
 
-The clock latencies from the compact outline's timing abstracts (rising
-edge, zero input transition) and the register mean of the own skew check,
-as in *Clocks*:
+The compact outline counts its port budgets from reference registers of
+its own, which its committed SDC names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register
+   * - ``core_clk``
+     - ``u_metric.u_lane_1.offset_i[10]$_DFF_PN0_/CLK``
+   * - ``fabric_clk``
+     - ``u_ahb.phase_word[0]$_DFFE_PP_/CLK``
+   * - ``tck``
+     - ``u_tap.u_status_sync.first_stage[0]$_DFF_PN0_/CLK``
+
+The latencies from the compact outline's timing abstracts and the arrivals
+at these registers are given as in *Clocks*.
 
 .. list-table::
    :header-rows: 1
@@ -167,52 +181,84 @@ as in *Clocks*:
      - corner
      - earliest (ns)
      - latest (ns)
-     - register mean (ns)
+     - register, early (ns)
+     - register, late (ns)
    * - ``core_clk``
      - slow
      - 1.697
      - 2.509
-     - 2.549
+     - 2.287
+     - 2.528
    * - ``core_clk``
      - typ
      - 1.065
      - 1.599
-     - 1.672
+     - 1.454
+     - 1.607
    * - ``core_clk``
      - fast
      - 0.700
      - 1.080
-     - 1.148
+     - 0.968
+     - 1.070
    * - ``fabric_clk``
      - slow
      - 1.256
      - 1.327
-     - 1.393
+     - 1.265
+     - 1.398
    * - ``fabric_clk``
      - typ
      - 0.784
      - 0.840
-     - 0.892
+     - 0.773
+     - 0.854
    * - ``fabric_clk``
      - fast
      - 0.516
      - 0.563
-     - 0.603
+     - 0.498
+     - 0.551
    * - ``tck``
      - slow
      - 0.702
      - 0.711
-     - 0.886
+     - 0.735
+     - 0.813
    * - ``tck``
      - typ
      - 0.456
      - 0.461
-     - 0.583
+     - 0.468
+     - 0.517
    * - ``tck``
      - fast
      - 0.317
      - 0.326
-     - 0.407
+     - 0.317
+     - 0.350
+   * - ``tck`` (falling edge)
+     - slow
+     - 0.722
+     - 0.728
+     - 0.738
+     - 0.816
+   * - ``tck`` (falling edge)
+     - typ
+     - 0.474
+     - 0.481
+     - 0.475
+     - 0.525
+   * - ``tck`` (falling edge)
+     - fast
+     - 0.327
+     - 0.337
+     - 0.323
+     - 0.357
+
+Source: the compact outline's timing abstracts (earliest, latest) and
+``make check-timing-abstract OUTLINE=compact`` on the release 2.2 finals
+(register columns).
 
 Views
 -----
@@ -392,15 +438,39 @@ Clocks
 synchronized inside the block. The top needs no relation between them.
 The latencies do not depend on the grade.
 
+Each port budget counts from the clock arrival at one reference register
+inside the block, which the committed SDC names as the reference pin of
+every port delay of that clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register
+   * - ``core_clk``
+     - ``u_metric.u_lane_13.diff_q[6]$_DFF_PN0_/CLK``
+   * - ``fabric_clk``
+     - ``u_ahb.send_a[8]$_DFF_P_/CLK``
+   * - ``tck``
+     - ``u_tap.u_status_sync.second_stage[2]$_DFF_PN0_/CLK``
+
 Each timing abstract gives the latency from the clock pin to the earliest
 and the latest sink of the block (``min_clock_tree_path`` and
-``max_clock_tree_path``). The figures below are the rising edge at zero
-input transition. They rise by about 0.055 ns at 0.1 ns input transition
-(0.04 ns at the fast corner). The earliest ``core_clk`` sinks are the
-SRAM clock pins, which are clocked ahead of the registers on purpose
-(`Porrima-JMD physical plan`, *Clocking of the macros*). The mean is the
-mean clock arrival that the port budgets count from, taken on the final
-database at the same corner, at zero input transition and with no derate.
+``max_clock_tree_path``) at zero input transition. These latencies rise by
+about 0.055 ns at 0.1 ns input transition (0.04 ns at the fast corner). The
+earliest ``core_clk`` sinks are the SRAM clock pins, which are clocked ahead
+of the registers on purpose (`Porrima-JMD physical plan`, *Clocking of the
+macros*). The register columns give the early and the late arrival at the
+reference register, counted from the clock's arrival at the block's pin.
+They were timed on the final with the corner's own extraction, the
+``sg13g2_buf_4`` that the SDC puts on every input, and the SDC's 5% derate
+(early 0.95, late 1.05), so the late arrival can lie above the abstract's
+latest. The arrival at the pin is the one that a top computes with the
+timing abstract, where the driver sees the pin capacitance of the view.
+The block's own analysis sees the driver's delay up to 0.011 ns shorter on
+the routed wire, and counted from there the figures would be that much
+larger. The rows give the rising edge, and for ``tck`` the falling edge as
+well, on which ``tms`` and ``tdi`` are constrained.
 
 .. list-table::
    :header-rows: 1
@@ -409,71 +479,100 @@ database at the same corner, at zero input transition and with no derate.
      - corner
      - earliest (ns)
      - latest (ns)
-     - register mean (ns)
+     - register, early (ns)
+     - register, late (ns)
    * - ``core_clk``
      - slow
      - 1.882
      - 2.769
-     - 2.689
+     - 2.435
+     - 2.691
    * - ``core_clk``
      - typ
      - 1.174
      - 1.751
-     - 1.750
+     - 1.533
+     - 1.694
    * - ``core_clk``
      - fast
      - 0.783
      - 1.172
-     - 1.204
+     - 1.021
+     - 1.128
    * - ``fabric_clk``
      - slow
      - 1.260
      - 1.335
-     - 1.405
+     - 1.276
+     - 1.410
    * - ``fabric_clk``
      - typ
      - 0.793
      - 0.841
-     - 0.903
+     - 0.807
+     - 0.892
    * - ``fabric_clk``
      - fast
      - 0.526
      - 0.562
-     - 0.613
+     - 0.541
+     - 0.598
    * - ``tck``
      - slow
      - 0.908
      - 0.917
-     - 0.986
+     - 0.897
+     - 0.991
    * - ``tck``
      - typ
      - 0.583
      - 0.590
-     - 0.652
+     - 0.574
+     - 0.635
    * - ``tck``
      - fast
      - 0.404
      - 0.409
-     - 0.465
+     - 0.395
+     - 0.437
+   * - ``tck`` (falling edge)
+     - slow
+     - 0.923
+     - 0.931
+     - 0.904
+     - 0.999
+   * - ``tck`` (falling edge)
+     - typ
+     - 0.602
+     - 0.608
+     - 0.588
+     - 0.650
+   * - ``tck`` (falling edge)
+     - fast
+     - 0.415
+     - 0.421
+     - 0.405
+     - 0.447
 
-Source: timing abstracts of revision C (earliest, latest) and the own skew
-check on the same final (mean, the late arrival with the 5% derate, so it
-can lie above the abstract's latest at zero transition).
+Source: timing abstracts of revision C (earliest, latest) and
+``make check-timing-abstract`` on the release 2.2 finals (register
+columns).
 
-The port budgets below count from the mean clock arrival at the block's
-registers, which the committed SDC names as the reference pin of each port
-delay. The top's clock tree must therefore deliver each clock to the
-block's pin earlier than to the top's own interface registers by the
-register mean of that clock at the corner being timed (about 2.6 ns for
-``core_clk`` at the slow corner). Any skew left between the top's interface
-registers and that mean is taken from the port budgets.
+A port budget counts from the arrival at the reference register, which the
+top does not have. The top therefore adds the register's late arrival to
+each input's maximum delay and the early arrival to its minimum delay, and
+subtracts the early arrival from each output's maximum delay and the late
+arrival from its minimum delay. Each arrival is taken together with the
+top's own clock arrival at the block's pin (early with early, late with
+late). Any skew left between the top's interface registers and the
+reference register is taken from the port budgets.
 
 Port timing
 -----------
 
-Every budget below is the top's share of the period, counted from the mean
-clock arrival at the block's registers, and every minimum delay is 0. The
-constraints drive every input with an ``sg13g2_buf_4`` and load every
+Every budget below is the top's share of the period, counted from the clock
+arrival at the reference register (*Clocks*), and every minimum delay is 0.
+The constraints drive every input with an ``sg13g2_buf_4`` and load every
 output with 20 fF.
 
 .. list-table::
@@ -538,10 +637,18 @@ period inside the block. With the 0.25 ns setup uncertainty:
      - 6.93 ns on ``fabric_clk``
      - 6.93 ns on ``fabric_clk``
 
+The timing abstracts write the block's delay arcs (clock to output)
+without the block's derate, and its setup and hold arcs with it. The top
+must therefore derate the block instance's cell delays as it derates its
+own cells. A cell delay derate leaves the check arcs alone, so nothing is
+counted twice.
+
 The resets are asynchronous. Inside the block each is bounded by one
-period of its domain from the port, with no hold check, so the top needs no
-timing on them beyond the low times below (`Porrima-JMD specification`,
-*Clocks, resets and modes*).
+period of its domain from the port, with no hold check. Part of these
+bounds end on pins that no clock reaches (the reset bypass muxes), and the
+timing abstracts have no arc for them. The top needs no timing on the
+resets beyond the low times below (`Porrima-JMD specification`, *Clocks,
+resets and modes*).
 
 .. list-table::
    :header-rows: 1

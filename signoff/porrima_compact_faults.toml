@@ -107,6 +107,20 @@ build = '''sed -i '/^  PIN tdi$/,/^  END tdi$/s/ANTENNAGATEAREA [0-9.]*/ANTENNAG
 command = "make trial-route OUTLINE=compact"
 says = "antennas 1"
 
+[[fault]]
+name = "fast_llr_output_arc"
+build = "python3 tests/faults/fast_llr_output_arc.py views/compact/porrima_slow.lib"
+command = "make check-timing-abstract OUTLINE=compact"
+says = "more optimistic than flat"
+needs = ["build/compact/final/porrima.odb", "build/compact/final/porrima_slow.spef", "build/compact/final/porrima_typ.spef", "build/compact/final/porrima_fast.spef"]
+
+[[fault]]
+name = "shifted_notes_latency"
+build = "python3 tests/faults/shift_notes_latency.py doc/integration.rst compact"
+command = "make check-timing-abstract OUTLINE=compact"
+says = "notes figure out of bound"
+needs = ["build/compact/final/porrima.odb", "build/compact/final/porrima_slow.spef", "build/compact/final/porrima_typ.spef", "build/compact/final/porrima_fast.spef"]
+
 # BENCH
 # A patch of the RTL that the bench's own assertions must catch.
 

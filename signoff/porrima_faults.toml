@@ -107,6 +107,20 @@ build = '''sed -i '/^  PIN tdi$/,/^  END tdi$/s/ANTENNAGATEAREA [0-9.]*/ANTENNAG
 command = "make trial-route"
 says = "antennas 1"
 
+[[fault]]
+name = "fast_llr_output_arc"
+build = "python3 tests/faults/fast_llr_output_arc.py views/porrima_slow.lib"
+command = "make check-timing-abstract"
+says = "more optimistic than flat"
+needs = ["build/final/porrima.odb", "build/final/porrima_slow.spef", "build/final/porrima_typ.spef", "build/final/porrima_fast.spef"]
+
+[[fault]]
+name = "shifted_notes_latency"
+build = "python3 tests/faults/shift_notes_latency.py"
+command = "make check-timing-abstract"
+says = "notes figure out of bound"
+needs = ["build/final/porrima.odb", "build/final/porrima_slow.spef", "build/final/porrima_typ.spef", "build/final/porrima_fast.spef"]
+
 # BENCH
 # A patch of the RTL that the bench's own assertions must catch.
 
