@@ -170,7 +170,8 @@ clock-picture: $(PICTURES)_clock_tree.png
 # Both outlines are rebuilt to the GDS and the views, side by side, then
 # every configuration judges its outline's final, each into its own folder,
 # and the own checks follow on each final. The sign-off runs go one after
-# the other, since two side by side ran out of memory. All of them always
+# the other, since two side by side ran out of memory. The hand-off trials
+# of both outlines come last, side by side. All of them always
 # run, and the target fails if any failed. A release is made with
 # SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
@@ -185,9 +186,11 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) -j2 --output-sync=target finals
 	status=0; \
+	$(MAKE) -j2 --output-sync=target $(addprefix trial-layout-,$(OUTLINES)) || status=1; \
 	for outline in $(OUTLINES); do \
 	    $(MAKE) signoff-outline OUTLINE=$$outline || status=1; \
 	done; \
+	$(MAKE) -j2 --output-sync=target $(addprefix handoff-,$(OUTLINES)) || status=1; \
 	exit $$status
 
 signoff-outline:

@@ -73,8 +73,8 @@ says = "register skew over 0.350 ns"
 needs = ["build/compact/final/porrima.odb", "build/compact/final/porrima.def"]
 
 # HAND-OFF TRIALS
-# Each fault damages the copy's committed abstract, and the check that reads
-# it as a chip top does must fail.
+# Each fault damages the copy's committed views or notes, or the trial top's
+# layout, and the check that reads them as a chip top does must fail.
 
 [[fault]]
 name = "moved_lef_pin"
@@ -120,6 +120,48 @@ build = "python3 tests/faults/shift_notes_latency.py doc/integration.rst compact
 command = "make check-timing-abstract OUTLINE=compact"
 says = "notes figure out of bound"
 needs = ["build/compact/final/porrima.odb", "build/compact/final/porrima_slow.spef", "build/compact/final/porrima_typ.spef", "build/compact/final/porrima_fast.spef"]
+
+[[fault]]
+name = "trial_strap_out_of_band"
+build = "python3 tests/faults/move_trial_strap.py build/compact/trial/trial.gds"
+command = "make trial-connectivity OUTLINE=compact"
+says = "overlaps the abstract's TopMetal2 obstruction"
+needs = ["build/compact/trial/trial.def", "build/compact/trial/trial.gds", "build/compact/trial/merge.log", "build/compact/final/porrima.gds"]
+
+[[fault]]
+name = "trial_pin_under_block"
+build = "python3 tests/faults/move_trial_pin.py build/compact/trial/trial.def views/compact/porrima.lef"
+command = "make trial-connectivity OUTLINE=compact"
+says = "does not reach the block pin"
+needs = ["build/compact/trial/trial.def", "build/compact/trial/trial.gds", "build/compact/trial/merge.log", "build/compact/final/porrima.gds"]
+
+[[fault]]
+name = "trial_block_not_as_built"
+build = "python3 tests/faults/alter_trial_block.py build/compact/trial/trial.gds"
+command = "make trial-merge OUTLINE=compact"
+says = "differs from build/compact/final/porrima.gds in its shapes"
+needs = ["build/compact/trial/trial.def", "build/compact/trial/trial.gds", "build/compact/trial/merge.log", "build/compact/final/porrima.gds"]
+
+[[fault]]
+name = "trial_close_tm2_pair"
+build = "python3 tests/faults/draw_trial_tm2_pair.py build/compact/trial/trial.gds"
+command = "make trial-tm2-spacing OUTLINE=compact"
+says = "TopMetal2 3.000 um"
+needs = ["build/compact/trial/trial.def", "build/compact/trial/trial.gds", "build/compact/trial/merge.log", "build/compact/final/porrima.gds"]
+
+[[fault]]
+name = "trial_tm2_gap"
+build = "python3 tests/faults/draw_trial_tm2_gap.py build/compact/trial/trial.gds"
+command = "make trial-drc TRIAL_DRC_TABLES=topmetal2 TRIAL_DRC_PARTS=1 OUTLINE=compact"
+says = "TM2.b: 1 markers"
+needs = ["build/compact/trial/trial.def", "build/compact/trial/trial.gds", "build/compact/trial/merge.log", "build/compact/final/porrima.gds"]
+
+[[fault]]
+name = "trial_picture_without_topvia2"
+build = "python3 tests/faults/remove_trial_topvia2.py build/compact/trial/trial.gds"
+command = "make trial-picture OUTLINE=compact"
+says = "no TopVia2 in porrima_trial"
+needs = ["build/compact/trial/trial.def", "build/compact/trial/trial.gds", "build/compact/trial/merge.log", "build/compact/final/porrima.gds"]
 
 # BENCH
 # A patch of the RTL that the bench's own assertions must catch.
