@@ -33,9 +33,14 @@ if fill_cell is not None:
 
 # CELL LAYOUTS
 # Every cell that the DEF places takes its layout from the kit's GDS.
+# The two SRAM layouts share sub-cells of the same names and content. A
+# plain second read merges each into the first one's cell and doubles its
+# shapes, so a cell that is already there is kept as it is.
 library = pya.Layout()
+library_options = pya.LoadLayoutOptions()
+library_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in gds_list:
-    library.read(path)
+    library.read(path, library_options)
 
 missing = []
 replaced = 0
