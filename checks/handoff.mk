@@ -7,10 +7,12 @@
 TRIAL_STEPS = trial-route trial-merge trial-connectivity trial-tm2-spacing trial-drc trial-picture
 
 placement-trial:
-	@for step in $(TRIAL_STEPS); do \
-	    $(MAKE) --no-print-directory $$step || { echo "FAIL placement-trial: $$step"; exit 1; }; \
+	@failed=""; \
+	for step in $(TRIAL_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	echo "PASS placement-trial: $(words $(TRIAL_STEPS)) steps"
+	if [ -n "$$failed" ]; then echo "FAIL placement-trial ($(OUTLINE), $(TRIAL_ORIENT)):$$failed"; exit 1; fi; \
+	echo "PASS placement-trial ($(OUTLINE), $(TRIAL_ORIENT)): $(words $(TRIAL_STEPS)) steps"
 
 HANDOFF_CHECKS = check-abstract check-timing-abstract placement-trial
 

@@ -697,3 +697,82 @@ Review of the compact outline plan
        (442e5902...ffafb) after each change to a shared script, and by the
        release run. Own skew check on both finals: 0.349 ns released,
        0.309 ns compact, table leads at least 0.617 ns compact.
+
+Hand-off trials
+---------------
+
+The views were tried as the chip integrator uses them: the abstract
+against the final GDS, a trial top placed from the abstract and checked as
+one merged layout with the kit's deck, and the timing abstracts against
+flat timing (runs record *Hand-off trials*). Each finding below came from a
+failing case in those trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - The two table rows stand back to back, and the kit's 512x64 layout
+       draws Metal2 0.025 um from the edge where they meet, so the merged
+       layout breaks M2.b (0.05 um against 0.21 um) at 3,864 places, 14
+       markers in the deck's report. Sign-off takes the kit's macros as
+       black boxes and does not see it.
+     - high
+     - Open. One row height between the rows removes the gap, but the
+       first layouts with it missed the register skew limit (0.394 ns
+       released, 0.433 ns compact) and the clock slew limit (280 ps at a
+       table capture gate), and moved 67 and 73 west pins. Two tree rules
+       for nets that cross the table rows closed the released outline
+       (0.334 ns, 197 ps) but left the compact one at 0.408 ns, so the rows
+       stay abutted until the tree is closed with the gap.
+     - ``make trial-drc`` on both outlines fails on the 14 M2.b markers
+       (``signoff/pending``).
+   * - T2
+     - The GDS stream read both SRAM layouts into one library, which
+       merged their 125 shared sub-cells and drew the shapes of 121 of
+       them twice in the block's GDS.
+     - low
+     - The stream keeps the first copy of a cell that is already there
+       (the shared cells are equal in content).
+     - ``make trial-merge`` compares the block cell of the merged layout
+       with the final GDS; the block's GDS changed (release 2.3), its
+       DEF did not.
+   * - T3
+     - The integration notes gave a register mean that the port budgets do
+       not count from, described once as without derate and once as the
+       late arrival with it. A top that added it to every port delay was
+       up to 0.25 ns optimistic on output setup and input hold.
+     - high
+     - The notes give the early and late arrival at each clock's reference
+       register, the one that the committed SDC names, at every corner,
+       and say how the top moves its port delays by them.
+     - ``make check-timing-abstract`` reads the notes' tables and fails
+       where a figure is more than 1.5 ps from flat (fault
+       ``shifted_notes_latency``).
+   * - T4
+     - The Liberty view's clock-to-output arcs carry no derate while its
+       setup and hold arcs do, so a top that takes the view as derated
+       was 5% optimistic on output delays (0.14 ns on ``ahb_hrdata`` at
+       the slow corner).
+     - medium
+     - The notes say that the top derates the block instance as its own
+       cells. A cell-delay derate leaves check arcs alone, so nothing is
+       counted twice.
+     - ``make check-timing-abstract`` keeps the block's derates on the
+       instance and fails on an output arc made faster (fault
+       ``fast_llr_output_arc``).
+   * - T5
+     - The kit's SRAM layouts put Metal1 pin shapes off the 5 nm grid
+       (768 points in the 256x48 layout, 1,024 in the 512x64 one), which
+       the kit's deck reports on the SRAM layouts alone and 6,912 times
+       in the merged layout.
+     - low
+     - None in the block: the layouts are the kit's.
+     - ``make trial-drc`` runs the deck on each SRAM layout alone and
+       counts a marker as the kit's only for a rule found there and a
+       place inside a copy of that SRAM.

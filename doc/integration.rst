@@ -281,7 +281,8 @@ stay in the build.
    * - abstract
      - ``views/porrima.lef``
      - outline, pins, supply taps, Metal1 to TopMetal1 obstructed over the
-       whole block, and TopMetal2 obstructed outside the strap bands
+       whole block, and TopMetal2 obstructed outside the strap bands and
+       their 5 um clearance
    * - timing abstracts
      - ``views/porrima_slow.lib``, ``porrima_typ.lib``, ``porrima_fast.lib``
      - functional mode, one session per corner, written without the SDC's
@@ -351,12 +352,67 @@ Placement and routing at the top
   density rule inside the block. The fill keeps 5 um clear of two bands of
   30 um for the top's supply straps, which run along the long axis and may
   be up to 30 um wide anywhere inside a band. The bands span y = 311.31 to
-  341.31 um and y = 637.71 to 667.71 um, and the abstract obstructs
-  TopMetal2 everywhere else. The straps land on the TopMetal1 taps by
-  TopVia2, which the top draws.
+  341.31 um and y = 637.71 to 667.71 um. The abstract leaves TopMetal2
+  open over each band and its clearance (y = 306.31 to 346.31 um and
+  632.71 to 672.71 um) and obstructs it everywhere else. The straps land on
+  the TopMetal1 taps by TopVia2, which the top draws.
 - TopMetal2 lines over the block keep 5 um apart wherever one of them is
   wider than 5 um and they run side by side for more than 50 um (the kit's
   TM2.bR).
+- The abstract obstructs the whole outline on Metal1 to TopMetal1, its
+  pins included, so the top reaches each signal pin on the pin's own layer
+  from outside the outline (Metal2 on the north and south edges, Metal3 on
+  the west edge), never by a via over the block.
+- The abstract carries the antenna figures of every input pin that a gate
+  inside the block reads. The 32 inputs that nothing reads (``ahb_haddr[1:0]``,
+  ``ahb_hsize``, ``ahb_htrans[0]``, ``ahb_hwdata[31:12]`` and
+  ``s_axis_tdata`` bits 0 to 2 and 16 to 18) have none, and the top's
+  antenna check warns about them.
+
+Placement trial
+~~~~~~~~~~~~~~~
+
+``make placement-trial`` (``OUTLINE=compact`` for the compact outline,
+``TRIAL_ORIENT=MY`` for the mirrored placement) builds a top that holds
+the block from its committed abstract and nothing else and does what these
+notes ask of the chip. Where the notes leave a choice open, the trial
+makes it as follows:
+
+- The die has a margin of 40.32 um on every side (12 times 3.36 um, which
+  keeps the block's pins on the top's Metal2 and Metal3 tracks in both
+  orientations): 4493.76 x 1059.66 um for the released outline and
+  4098.72 x 976.50 um for the compact one, the block at (40.32, 40.32).
+- Each of the 194 signal pins gets a top pin straight across the margin on
+  its own edge and layer, routed on Metal2 to Metal5.
+- ``VDD`` takes the lower band and ``VSS`` the upper one. Every tap crosses
+  both bands, so the other assignment serves the block as well. Each strap
+  is 30 um wide and runs the length of the die, with a 2 x 15 array of
+  TopVia2 (0.9 um cuts, 1.06 um apart, 0.5 um enclosure) on each of its
+  five taps and none on the other rail's.
+- The top fills its margin with the block's own fill rules, 5 um clear of
+  the outline on every layer and of the straps on TopMetal2, and with the
+  kit's Activ and GatPoly patterns.
+
+The trial routes with no overflow, DRC marker, antenna violation or open
+net, in R0 and MY on both outlines. One input, ``s_axis_tdata[3]``, reaches
+163.7 of the 200 antenna ratio inside the block, and the router put one
+layer jumper on its 40 um stub. The merged layout joins each strap to
+exactly its five taps and each top pin to its block pin, and keeps
+TM2.bR. The timing abstracts time every port group within 20 ps of flat
+timing of the final (*Port timing*).
+
+The kit's deck with density, run on the merged layout with no waiver,
+finds two rules broken, both inside the kit's SRAMs:
+
+- M2.b between the two table rows, which stand back to back. The 512x64
+  layout draws Metal2 0.025 um from the edge where the rows meet, so 0.05 um
+  is left against 0.21 um, at 3,864 places (14 markers in the report).
+  This is a fault of the block's floorplan that stays open in this release
+  (README, *Status*). A chip-level DRC will report it until the rows are
+  moved apart.
+- ``metal1_pin_Offgrid``, 6,912 markers on the Metal1 pin shapes of the
+  SRAM layouts, which lie off the 5 nm grid in the kit's own files. The
+  deck reports the same rule on each SRAM layout alone.
 
 Power
 -----
