@@ -28,8 +28,10 @@ handoff-%:
 	$(MAKE) --no-print-directory handoff-checks OUTLINE=$*
 
 # The trial's route and merged layout, which the sign-off runs' planted
-# faults read, are made ahead of them.
+# faults read, are made ahead of them. The merge does not name the route as
+# a prerequisite, so the two run one after the other.
 trial-layout-%:
-	$(MAKE) --no-print-directory trial-route trial-merge OUTLINE=$*
+	$(MAKE) --no-print-directory trial-route OUTLINE=$*
+	$(MAKE) --no-print-directory trial-merge OUTLINE=$*
 
 .PHONY: placement-trial handoff-checks
