@@ -111,7 +111,7 @@ says = "antennas 1"
 name = "fast_llr_output_arc"
 build = "python3 tests/faults/fast_llr_output_arc.py views/compact/porrima_slow.lib"
 command = "make check-timing-abstract OUTLINE=compact"
-says = "more optimistic than flat"
+says = "ns more optimistic than flat"
 needs = ["build/compact/final/porrima.odb", "build/compact/final/porrima_slow.spef", "build/compact/final/porrima_typ.spef", "build/compact/final/porrima_fast.spef"]
 
 [[fault]]

@@ -111,7 +111,7 @@ says = "antennas 1"
 name = "fast_llr_output_arc"
 build = "python3 tests/faults/fast_llr_output_arc.py views/porrima_slow.lib"
 command = "make check-timing-abstract"
-says = "more optimistic than flat"
+says = "ns more optimistic than flat"
 needs = ["build/final/porrima.odb", "build/final/porrima_slow.spef", "build/final/porrima_typ.spef", "build/final/porrima_fast.spef"]
 
 [[fault]]
