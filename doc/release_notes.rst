@@ -15,6 +15,12 @@ README (*Results*, *Status*).
      - grades
      - rebuilds from
      - runs record
+   * - 2.3
+     - release 2.2 with the hand-off trials, the integration notes' clock
+       figures corrected and the GDS streamed again
+     - 120 MHz, 135 MHz; compact outline 120 MHz
+     - commit 351ed00
+     - *Release 2.3*
    * - 2.2
      - release 2.1 with a bench and a proof for the revision C survivors
      - 120 MHz, 135 MHz; compact outline 120 MHz
@@ -45,6 +51,41 @@ README (*Results*, *Status*).
      - 120 MHz
      - commit c8e78d6
      - *Release 1.0*
+
+Release 2.3
+-----------
+
+Release 2.3 keeps the RTL and both layouts of release 2.2 (the DEF byte
+for byte) and tries the hand-off views as the chip integrator uses them
+(runs record *Hand-off trials*, review rows T1 to T5):
+
+- ``make check-abstract`` holds the committed LEF of each outline to its
+  final GDS, DEF and the integration notes' bands and taps.
+- ``make placement-trial`` places the block from its LEF in a trial top,
+  routes all 194 signal pins, lands a 30 um TopMetal2 strap per rail on
+  its five taps, merges the top with the block's GDS and runs the kit's
+  deck, in R0 and MY.
+- ``make check-timing-abstract`` times a top of the Liberty view against
+  flat timing of the final, port by port, with the clock figures that the
+  notes give.
+- ``make signoff`` runs all three on both outlines after the sign-off runs
+  and the own checks.
+
+What changed for the integrator:
+
+- The integration notes give the early and late arrival at each clock's
+  reference register, at every corner, in place of a register mean that
+  the port budgets did not count from, and say how the top moves its port
+  delays by them (*Clocks*). The Liberty view's delay arcs carry no derate
+  and its check arcs do, so the top derates the block instance as its own
+  cells (*Port timing*).
+- The GDS no longer draws the shapes of the SRAMs' shared sub-cells twice.
+  Its SHA-256 changed (``bc5504ee...`` released, ``1d7a3b85...``
+  compact), and the netlists, parasitics and views did not.
+- A chip-level run of the kit's deck finds M2.b at 3,864 places between
+  the back-to-back table rows, inside the kit's SRAM layouts, and 6,912
+  Metal1 pin points off grid that the SRAM layouts have on their own. The
+  first stays open in this release (README, *Status*).
 
 Release 2.2
 -----------
