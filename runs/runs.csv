@@ -53,3 +53,10 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 26_release_22,56209,release (120 MHz),1.107,0.0,0.087,,0,1046069,56.5,make signoff --release from a clean clone at 90c6a9f with the status refresh run: SIGNOFF PASS; GDS identical to release 2.1's
 26_release_22,56209,release (135 MHz),0.181,0.0,0.087,,0,1046069,56.5,the same run: SIGNOFF PASS
 26_release_22,56209,release (compact outline at 120 MHz),0.942,0.0,0.107,,0,1037944,67.7,the same run: SIGNOFF PASS; own checks 8 of 8 on both finals; 95 min in all
+27_handoff_trials,56209,hand-off trials (released),1.107,0.0,0.087,0,14,1046069,56.5,abstract and timing abstracts pass; trial top routed clean in R0 and MY; kit deck on the merged layout: M2.b 14 markers between the table rows (open) and 6912 pin markers inside the kit's SRAMs
+27_handoff_trials,56209,hand-off trials (compact),0.942,0.0,0.107,0,14,1037944,67.7,the same checks and the same markers; the kit's extra rules add none
+27_handoff_trials,56209,table rows one row apart (released),,,,,,,,skew 0.394 ns and clock slew 280 ps; 0.334 ns and 197 ps with two tree rules; not landed
+27_handoff_trials,56209,table rows one row apart (compact),,,,,,,,skew 0.433 ns; 0.408 ns with two tree rules; not landed
+28_release_23,56209,release (120 MHz),1.107,0.0,0.087,,0,1046069,56.5,make signoff --release from a clean clone at 351ed00: SIGNOFF PASS; GDS streamed again (bc5504ee); DEF as release 2.2
+28_release_23,56209,release (135 MHz),0.181,0.0,0.087,,0,1046069,56.5,the same run: SIGNOFF PASS
+28_release_23,56209,release (compact outline at 120 MHz),0.942,0.0,0.107,,0,1037944,67.7,the same run: SIGNOFF PASS; own checks 8 of 8 on both finals; hand-off checks pass but the trial DRC (M2.b open); exit 2 after 166 min
