@@ -83,7 +83,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
 	$(PNR) -log $(LAYOUT_DIR)/$(1).log flow/$(2).tcl
 endef
 
-$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_DIR)/$(TOP).v))
+$(eval $(call layout_stage,floorplan,floorplan,$(SYNTH_DIR)/$(TOP).v $(wildcard flow/pins/$(OUTLINE).txt)))
 $(eval $(call layout_stage,scan,scan_swap,$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pdn,pdn,$(LAYOUT_DIR)/scan.odb))
 $(eval $(call layout_stage,place,place,$(LAYOUT_DIR)/pdn.odb))

@@ -247,10 +247,41 @@ if {$topology eq "north_row"} {
     set llr_right [expr {$core_right - $window_width - 20.0}]
     set west_region left:[format %.2f [expr {$stack_top + 2 * $halo}]]-[format %.2f [expr {$core_top - $halo}]]
 }
-set_io_pin_constraint -pin_names $sample_ports -region top:[format %.2f $centre_gap_left]-[format %.2f $centre_gap_right]
-set_io_pin_constraint -pin_names $llr_ports -region bottom:[format %.2f $llr_left]-[format %.2f $llr_right]
-set_io_pin_constraint -pin_names $west_ports -region $west_region
-place_pins -hor_layers Metal3 -ver_layers Metal2
+# The pins of a released outline are the integrator's contract: each goes
+# to its rectangle in the outline's pin table (flow/pins), which
+# flow/pin_table.py wrote from the release 2.3 abstract. The regions above
+# place the pins of an outline or topology that has no table.
+set pin_table flow/pins/[outline_name].txt
+if {[file exists $pin_table] && $topology eq [dict get $outline_rows [outline_name] topology]} {
+    set placed 0
+    set channel [open $pin_table]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^die (\S+) (\S+)$} $line -> width height]} {
+            if {abs($width - $die_width) > 1e-6 || abs($height - $die_height) > 1e-6} {
+                error "the die is $die_width x $die_height, the pin table's $width x $height"
+            }
+        } elseif {[regexp {^pin (\S+) \S+ SIGNAL (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> pin layer x0 y0 x1 y1]} {
+            if {[$block findBTerm $pin] eq "NULL"} {
+                error "the pin table's $pin is no port of the netlist"
+            }
+            place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+                -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+            incr placed
+        }
+    }
+    close $channel
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+            error "[$bterm getName] has no rectangle in $pin_table"
+        }
+    }
+    puts "FLOORPLAN $placed pins from $pin_table"
+} else {
+    set_io_pin_constraint -pin_names $sample_ports -region top:[format %.2f $centre_gap_left]-[format %.2f $centre_gap_right]
+    set_io_pin_constraint -pin_names $llr_ports -region bottom:[format %.2f $llr_left]-[format %.2f $llr_right]
+    set_io_pin_constraint -pin_names $west_ports -region $west_region
+    place_pins -hor_layers Metal3 -ver_layers Metal2
+}
 
 # TIE CELLS
 # Synthesis leaves one tie cell for each constant, and the one that holds
