@@ -67,8 +67,15 @@ puts [format "CHECK outline %s (%s), die %.2f x %.2f, aspect %.3f, placed utiliz
     $die_width $die_height $aspect [expr {100 * $utilization}]]
 
 # MACRO ROWS AND ORIENTATION
-# Table rows back to back over the outline's south strip. Window macros
-# in a north row are R0 flush with the north core edge. In end bays each
+# Table rows over the outline's south strip, facing each other across a
+# slit. The kit's 512x64 layout draws NWell and wide Metal4 up to its north
+# edge and Metal2 0.025 um from it, so the slit is at least NW.b (0.62 um),
+# the largest of the rules across it, and a multiple of the Metal3 and
+# Metal5 track pitch (0.42 um); back to back, the kit's deck found M2.b.
+set slit_min 0.62
+set slit_pitch 0.42
+
+# Window macros in a north row are R0 flush with the north core edge. In end bays each
 # bank's three are stacked flush with its short core edge, bank 0 west of
 # the table rows, up to their top, the top one facing north and the two
 # below facing each other.
@@ -111,11 +118,24 @@ foreach lower [dict get $table_rows 1] {
     if {abs($strip - $wanted_strip) > 5.0} {
         fail [format "south strip under %s is %.2f um, not about %.2f" [$lower getName] $strip $wanted_strip]
     }
+    set facing 0
     foreach upper [dict get $table_rows 0] {
         lassign [box_of $upper] ux0 uy0 ux1 uy1
-        if {abs($ux0 - $x0) < 0.01 && abs($uy0 - $y1) > 0.01} {
-            fail "table rows are not back to back at [$upper getName]"
+        if {abs($ux0 - $x0) >= 0.01} {
+            continue
         }
+        incr facing
+        set slit [expr {$uy0 - $y1}]
+        set steps [expr {$slit / $slit_pitch}]
+        if {$slit < $slit_min - 1e-6 || abs($steps - round($steps)) > 1e-6} {
+            fail [format "the slit between %s and %s is %.3f um, not a multiple of %.2f um of at least %.2f um" \
+                [$lower getName] [$upper getName] $slit $slit_pitch $slit_min]
+        } else {
+            puts [format "CHECK slit between %s and %s: %.2f um" [$lower getName] [$upper getName] $slit]
+        }
+    }
+    if {$facing != 1} {
+        fail "[$lower getName] faces $facing bank 0 macros across the slit, not one"
     }
 }
 foreach inst $window_macros {

@@ -116,13 +116,29 @@ set channel_limit 40.0
 set core_bottom $margin_y
 set core_top [expr {$margin_y + $core_height}]
 
-# Table rows: back to back and centred. Row 1 (bank 1) faces south into the
+# Table rows: facing each other across a slit, and centred. Row 1 (bank 1) faces south into the
 # strip along the core edge, row 0 (bank 0) is mirrored to face north into the
 # demodulator band. Bank 1's buses reach the band through the gaps between the
 # table macros and along the strip, which set both (60 um on the released
 # outline).
 set strip_height [expr {[outline strip_rows] * $row_height}]
 set table_gap [outline table_gap]
+
+# The rows stand apart by a slit of table_row_gap. They face each other with
+# the macros' north edges, where the kit's 512x64 layout draws NWell and
+# 2.81 um wide Metal4 stripes up to the edge and Metal2 0.025 um from it.
+# Back to back, that left 0.05 um of Metal2 against M2.b (0.21 um), which
+# the kit's deck found in the block's GDS as built. Across the slit the
+# wells of both macros are tied to VDD (NW.b, 0.62 um), the wide Metal4
+# stripes need the wide Metal4 spacing (0.24 um) and Metal2 needs
+# 0.21 - 2 x 0.025 um; the largest, 0.62 um, is the least gap. The gap is
+# kept a multiple of 0.42 um, the Metal3 and Metal5 track pitch, so that
+# bank 0's pins and supply pins keep their place on the tracks; the least
+# such multiple, 0.84 um, moves the rest of the floorplan least. The rows
+# stop 10 um short of every macro edge, so no cell enters the slit.
+set track_pitch_y 0.42
+set table_row_gap_min [tcl::mathfunc::max 0.62 0.24 [expr {0.21 - 2 * 0.025}]]
+set table_row_gap [expr {ceil($table_row_gap_min / $track_pitch_y - 1e-9) * $track_pitch_y}]
 set table_row_width [expr {3 * $table_width + 2 * $table_gap}]
 set table_left [expr {$core_left + round(($core_width - $table_row_width) / 2.0 / $site_width) * $site_width}]
 set table_right [expr {$table_left + $table_row_width}]
@@ -146,9 +162,9 @@ if {$topology eq "north_row"} {
         }
         place $inst $x [expr {$core_top - $window_height}] south
     }
-    set band [expr {$core_height - $window_height - 2 * $halo - 2 * $table_height - $strip_height}]
+    set band [expr {$core_height - $window_height - 2 * $halo - 2 * $table_height - $table_row_gap - $strip_height}]
 } elseif {$topology eq "end_bays"} {
-    set stack_top [expr {$core_bottom + $strip_height + 2 * $table_height}]
+    set stack_top [expr {$core_bottom + $strip_height + 2 * $table_height + $table_row_gap}]
     set window_gap [expr {$stack_top - $core_bottom - 3 * $window_height}]
     foreach inst $window_macros {
         lassign [bank_of $inst] bank index
@@ -171,7 +187,7 @@ foreach inst $table_macros {
     if {$bank == 1} {
         place $inst $x [expr {$core_bottom + $strip_height}] south
     } else {
-        place $inst $x [expr {$core_bottom + $strip_height + $table_height}] north
+        place $inst $x [expr {$core_bottom + $strip_height + $table_height + $table_row_gap}] north
     }
 }
 
@@ -298,8 +314,8 @@ foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
 set core_area [expr {$core_width * $core_height}]
 puts [format "FLOORPLAN cell_area %.0f macro_area %.0f" $cell_area $macro_area]
 puts [format "FLOORPLAN die %.2f x %.2f core %.2f x %.2f aspect %.3f" $die_width $die_height $core_width $core_height [expr {$die_width / $die_height}]]
-puts [format "FLOORPLAN utilization %.1f%% band %.2f window_gap %.2f table_left %.2f channels %d" \
-    [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $band $window_gap $table_left [llength $channels]]
+puts [format "FLOORPLAN utilization %.1f%% band %.2f window_gap %.2f table_left %.2f table_row_gap %.2f channels %d" \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $band $window_gap $table_left $table_row_gap [llength $channels]]
 
 save_stage floorplan
 write_def $build/floorplan.def
