@@ -504,6 +504,17 @@ foreach inst [$block getInsts] {
 }
 puts "CHECK $gates clock gates"
 
+# GATED GROUPS ACROSS THE TABLE ROWS
+# A gate whose registers lie both over and under the table rows drives a
+# wire round them.
+set spanning [spanning_groups]
+foreach group $spanning {
+    lassign $group gate north south
+    fail [format "clock gate %s clocks %d registers north and %d south of the table rows" \
+        [$gate getName] [llength $north] [llength $south]]
+}
+puts "CHECK [llength $spanning] gated groups across the table rows"
+
 if {$failures} {
     puts "CHECK FLOORPLAN FAIL: $failures faults"
     exit 1
