@@ -1,4 +1,6 @@
 import argparse
+import collections
+import decimal
 import os
 import re
 import sys
@@ -48,6 +50,7 @@ parser.add_argument("--gds", default="build/final/porrima.gds")
 parser.add_argument("--def", dest="def_file", default="build/final/porrima.def")
 parser.add_argument("--map", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/sg13g2.map"))
 parser.add_argument("--notes", default="doc/integration.rst")
+parser.add_argument("--pin_table", default="flow/pins/released.txt")
 parser.add_argument("--outline", default="released")
 parser.add_argument("--top", default="porrima")
 parser.add_argument("--out", default="build/checks/abstract")
@@ -60,7 +63,7 @@ os.makedirs(args.out, exist_ok=True)
 report_path = os.path.join(args.out, "report.txt")
 if os.path.exists(report_path):
     os.remove(report_path)
-for path in (args.lef, args.gds, args.def_file, args.map, args.notes):
+for path in (args.lef, args.gds, args.def_file, args.map, args.notes, args.pin_table):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
 
@@ -168,7 +171,7 @@ while position < len(tokens):
         macro = {"name": take(), "size": None, "foreign": None, "origin": (0.0, 0.0), "pins": {}, "obs": []}
         while (word := take()) != "END":
             if word == "PIN":
-                pin = {"name": take(), "use": None, "ports": []}
+                pin = {"name": take(), "direction": None, "use": None, "ports": []}
                 while (word := take()) != "END":
                     if word == "PORT":
                         pin["ports"].append(geometry(f"pin {pin['name']}"))
@@ -176,6 +179,8 @@ while position < len(tokens):
                         words = [word] + statement()
                         if words[0] == "USE":
                             pin["use"] = words[1]
+                        elif words[0] == "DIRECTION":
+                            pin["direction"] = words[1]
                 if take() != pin["name"]:
                     fail(f"{args.lef}: pin {pin['name']} does not end with its name")
                 if pin["name"] in macro["pins"]:
@@ -205,6 +210,57 @@ if macro["origin"] != (0.0, 0.0) or macro["foreign"] not in ((args.top, ()), (ar
 for layer, _ in macro["obs"] + [rect for pin in macro["pins"].values() for port in pin["ports"] for rect in port]:
     if layer not in metals:
         fail(f"{args.lef}: layer {layer} is no routing layer of {args.map}")
+
+# PIN TABLE
+# The released pin geometry of the outline. Its coordinates are read as
+# decimals and must fall on the LEF's grid, so that it is compared with the
+# LEF in database units and without rounding.
+def table_units(value, where):
+    try:
+        units = decimal.Decimal(value) * lef_units
+    except decimal.InvalidOperation:
+        fail(f"{where}: can't read the coordinate '{value}'")
+    if not units.is_finite() or units != units.to_integral_value():
+        fail(f"{where}: {value} is not on the LEF's {1 / lef_units:g} um grid")
+    return int(units)
+
+
+try:
+    with open(args.pin_table) as handle:
+        table_lines = handle.read().splitlines()
+except (OSError, UnicodeDecodeError) as error:
+    fail(f"can't read {args.pin_table}: {error}")
+table_die = None
+table_pins = {}
+table_obs = collections.Counter()
+for number, line in enumerate(table_lines, 1):
+    where = f"{args.pin_table}:{number}"
+    words = line.split()
+    if not words or words[0].startswith("#"):
+        continue
+    if words[0] == "die" and len(words) == 3:
+        if table_die is not None:
+            fail(f"{where}: a second die line")
+        table_die = tuple(table_units(value, where) for value in words[1:])
+        continue
+    if words[0] == "pin" and len(words) == 9:
+        box = tuple(table_units(value, where) for value in words[5:])
+    elif words[0] == "obs" and len(words) == 6:
+        box = tuple(table_units(value, where) for value in words[2:])
+    else:
+        fail(f"{where}: can't read '{line.strip()}'")
+    if box[0] >= box[2] or box[1] >= box[3]:
+        fail(f"{where}: {' '.join(words[-4:])} is not a rectangle from its lower left to its upper right corner")
+    if words[0] == "obs":
+        table_obs[(words[1],) + box] += 1
+        continue
+    name, direction, use, layer = words[1:5]
+    entry = table_pins.setdefault(name, {"direction": direction, "use": use, "rects": collections.Counter()})
+    if (entry["direction"], entry["use"]) != (direction, use):
+        fail(f"{where}: pin {name} is {direction} {use} here and {entry['direction']} {entry['use']} above")
+    entry["rects"][(layer,) + box] += 1
+if table_die is None or not table_pins:
+    fail(f"{args.pin_table}: no die line or no pin lines")
 
 # INTEGRATION NOTES
 # Sections are found by their titles, and a missing section, sentence or
@@ -380,7 +436,7 @@ boundaries = [shape.bbox() for shape in top.shapes(boundary_index).each()] if bo
 die = db.Box(*(int(round(value / def_units / dbu)) for value in (min(x for x, _ in die_points),
              min(y for _, y in die_points), max(x for x, _ in die_points), max(y for _, y in die_points))))
 note(f"Abstract check of the {args.outline} outline")
-note(f"LEF {args.lef}, GDS {args.gds}, DEF {args.def_file}, layer map {args.map}")
+note(f"LEF {args.lef}, GDS {args.gds}, DEF {args.def_file}, layer map {args.map}, pin table {args.pin_table}")
 note(f"{notes_title}: bands from section '{band_section}', tap centres from section '{tap_section}'")
 note()
 note("SIZE")
@@ -394,6 +450,64 @@ if not outline.contains(top.bbox().p1) or not outline.contains(top.bbox().p2):
     problem(f"size: GDS {args.top} extends to {um(top.bbox())}, beyond the LEF outline {um(outline)}")
 if die != outline:
     problem(f"size: DEF DIEAREA {um(die)} is not the LEF outline {um(outline)}")
+
+# LEF AGAINST THE PIN TABLE
+# Every die, pin and obstruction figure of the LEF must be the table's,
+# both ways. Antenna figures are not in the table.
+def lef_units_of(box, owner):
+    values = (box.left, box.bottom, box.right, box.top)
+    units = [int(round(value * lef_units)) for value in values]
+    if any(abs(value * lef_units - unit) > 1e-3 for value, unit in zip(values, units)):
+        problem(f"pin table: LEF {owner} rectangle ({' '.join(f'{value:.6f}' for value in values)}) "
+                f"is not on its {1 / lef_units:g} um grid")
+    return tuple(units)
+
+
+def table_um(figure):
+    return f"({' '.join(f'{value / lef_units:.3f}' for value in figure)})"
+
+
+problems_before_table = len(problems)
+lef_die = lef_units_of(db.DBox(0, 0, width, height), "SIZE")[2:]
+if lef_die != table_die:
+    problem(f"pin table: LEF SIZE {table_um(lef_die)} is not the table's die {table_um(table_die)}")
+
+for name in sorted(set(table_pins) | set(macro["pins"])):
+    if name not in macro["pins"]:
+        problem(f"pin table: {name} of the table is not a LEF pin")
+        continue
+    if name not in table_pins:
+        problem(f"pin table: LEF pin {name} is not in the table")
+        continue
+    pin, entry = macro["pins"][name], table_pins[name]
+    lef_kind = f"{pin['direction'] or 'of no DIRECTION'} {pin['use'] or 'of no USE'}"
+    if lef_kind != f"{entry['direction']} {entry['use']}":
+        problem(f"pin table: {name} is {lef_kind} in the LEF and {entry['direction']} {entry['use']} in the table")
+    lef_side = collections.Counter((layer,) + lef_units_of(box, f"pin {name}")
+                                   for port in pin["ports"] for layer, box in port)
+    for layer, *box in sorted((entry["rects"] - lef_side).elements()):
+        problem(f"pin table: {name}: the table's {layer} rectangle {table_um(box)} is not in the LEF")
+    for layer, *box in sorted((lef_side - entry["rects"]).elements()):
+        problem(f"pin table: {name}: LEF {layer} rectangle {table_um(box)} is not in the table")
+
+lef_obs = collections.Counter((layer,) + lef_units_of(box, "OBS") for layer, box in macro["obs"])
+for layer, *box in sorted((table_obs - lef_obs).elements()):
+    problem(f"pin table: the table's {layer} obstruction {table_um(box)} is not in the LEF")
+for layer, *box in sorted((lef_obs - table_obs).elements()):
+    problem(f"pin table: LEF {layer} obstruction {table_um(box)} is not in the table")
+
+table_rect_count = sum(sum(entry["rects"].values()) for entry in table_pins.values())
+table_obs_count = sum(table_obs.values())
+table_differences = len(problems) - problems_before_table
+table_summary = (f"pin table {args.pin_table}: {len(table_pins)} pins, {table_rect_count} pin rectangles and "
+                 f"{table_obs_count} obstruction rectangles, {table_differences} "
+                 f"{'difference' if table_differences == 1 else 'differences'} from the LEF")
+note()
+note("PIN TABLE")
+note(f"table die {table_um(table_die)}, LEF SIZE {table_um(lef_die)}")
+note(f"{len(table_pins)} table pins with {table_rect_count} rectangles, {len(macro['pins'])} LEF pins")
+note(f"{table_obs_count} table obstruction rectangles, {sum(lef_obs.values())} in the LEF")
+note(f"{table_differences} {'difference' if table_differences == 1 else 'differences'}")
 
 # PINS
 # Only the top cell's pin shapes and labels belong to the block; the cells
@@ -574,6 +688,7 @@ note(f"run time {elapsed:.0f} s, of which {read_time:.0f} s reading")
 
 counts = (f"{rect_count} pin rectangles of {len(macro['pins'])} pins, {tap_count} taps, "
           f"{tm2.count()} {STRAP_LAYER} shapes against {len(bands)} bands")
+print(table_summary)
 if problems:
     for text in problems[:SHOWN]:
         print(text)

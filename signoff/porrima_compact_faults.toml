@@ -73,14 +73,21 @@ says = "register skew over 0.350 ns"
 needs = ["build/compact/final/porrima.odb", "build/compact/final/porrima.def"]
 
 # HAND-OFF TRIALS
-# Each fault damages the copy's committed views or notes, or the trial top's
-# layout, and the check that reads them as a chip top does must fail.
+# Each fault damages the copy's committed views, notes or pin table, or the
+# trial top's layout, and the check that reads them as a chip top does must fail.
 
 [[fault]]
 name = "moved_lef_pin"
 build = "python3 tests/faults/move_lef_pin.py views/compact/porrima.lef"
 command = "make check-abstract OUTLINE=compact"
 says = "ahb_hwdata[5]: no GDS pin shape of its net on Metal3"
+needs = ["build/compact/final/porrima.gds", "build/compact/final/porrima.def"]
+
+[[fault]]
+name = "pin_off_table"
+build = "python3 tests/faults/move_table_pin.py flow/pins/compact.txt"
+command = "make check-abstract OUTLINE=compact"
+says = "s_axis_tdata[0]: the table's Metal2 rectangle"
 needs = ["build/compact/final/porrima.gds", "build/compact/final/porrima.def"]
 
 [[fault]]
