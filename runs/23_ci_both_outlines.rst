@@ -54,7 +54,7 @@ half a minute.
 Six threads for equivalence
 ---------------------------
 
-The equivalence job was given six threads (``tools/eqcheck.sh``), so that
+The equivalence job was given six threads (the equivalence settings in tools/), so that
 the two proofs fill twelve cores. A second rehearsal, in a clean clone of
 commit 1e8ca93 and again with no other run on the machine:
 
