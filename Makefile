@@ -77,7 +77,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 # stage name, script, the stage before it
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha256: $(3) FORCE
-	$$(call input_hash,$(3) flow/common.tcl flow/outlines.tcl flow/$(2).tcl $(SDC_FILES),$(PNR) $(OUTLINE) $(OUTLINE_TOPOLOGY))
+	$$(call input_hash,$(3) flow/common.tcl flow/sides.tcl flow/outlines.tcl flow/$(2).tcl $(SDC_FILES),$(PNR) $(OUTLINE) $(OUTLINE_TOPOLOGY))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha256
 	$(PNR) -log $(LAYOUT_DIR)/$(1).log flow/$(2).tcl

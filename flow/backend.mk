@@ -7,7 +7,7 @@ export ROUTE_DIR FINAL_DIR VIEWS_DIR
 
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-BACKEND_INPUTS := flow/corners.tcl flow/outlines.tcl flow/routing_layers.tcl $(SDC_FILES)
+BACKEND_INPUTS := flow/corners.tcl flow/sides.tcl flow/outlines.tcl flow/routing_layers.tcl $(SDC_FILES)
 VIEW_CORNERS := slow typ fast
 
 # GDS MERGE

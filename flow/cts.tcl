@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/sides.tcl
 read_checkpoint $build/spares.odb
 
 set block [ord::get_db_block]
@@ -388,6 +389,58 @@ set clock_gates [lmap inst [$block getInsts] {
 foreach inst $clock_gates {
     $inst setPlacementStatus FIRM
 }
+
+# SOUTH ROOT
+# The builder joins its clusters by straight wires. Each tree wire that
+# crosses the table rows is routed through a gap between the table macros or
+# round the rows' ends, up to 1.3 mm longer than the builder counted (one
+# such wire had 0.94 ns of slew on the trial route), so the south strip's
+# registers came late by a different amount on every placement. The sinks
+# under the rows therefore hang on a root of their own: a buffer in the
+# strip below the table gap nearest their centre, fed from the core clock
+# net, whose tree the builder balances against the rest. Its feed is then
+# the one tree wire that crosses the rows, and it runs down that gap.
+set rows [table_rows_box]
+lassign $rows rows_left rows_bottom rows_right rows_top
+set clock_net [[$block findBTerm core_clk] getNet]
+set south_sinks {}
+foreach iterm [input_loads $clock_net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {([$master isSequential] || [$master getName] eq "sg13g2_slgcp_1") && [row_side $inst $rows] eq "south"} {
+        lappend south_sinks $iterm
+    }
+}
+set xs [lmap iterm $south_sinks {lindex [centre [[$iterm getInst] getBBox]] 0}]
+set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+set table_row1 [lsort -real -index 0 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist" || [row_side $inst $rows] ne ""} continue
+    set box [$inst getBBox]
+    if {[$box yMin] / double($dbu) > $rows_bottom + 1.0} continue
+    list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}]]
+set gap_x ""
+foreach left [lrange $table_row1 0 end-1] right [lrange $table_row1 1 end] {
+    set x [expr {([lindex $left 1] + [lindex $right 0]) / 2.0}]
+    if {$gap_x eq "" || abs($x - $centre_x) < abs($gap_x - $centre_x)} {
+        set gap_x $x
+    }
+}
+set south_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] south_clock_root]
+set south_net [odb::dbNet_create $block south_clock]
+$south_net setSigType CLOCK
+[$south_root findITerm A] connect $clock_net
+[$south_root findITerm X] connect $south_net
+foreach iterm $south_sinks {
+    $iterm disconnect
+    $iterm connect $south_net
+}
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+$south_root setLocation [expr {round($gap_x * $dbu)}] [expr {round(($core_bottom + $rows_bottom) / 2.0 * $dbu)}]
+$south_root setPlacementStatus PLACED
+detailed_placement
+set_dont_touch [get_cells south_clock_root]
+puts [format "CTS south root at %.0f under the table gap nearest the centre of its %d sinks (%.0f)" $gap_x [llength $south_sinks] $centre_x]
 
 # REGISTER TREES
 # Liberty's fanout limit of 8 binds the tree, so clusters hold 8 sinks at
