@@ -117,19 +117,20 @@ proc group_slacks {channel} {
 }
 
 # FLAT TIMING
-# The final with the flow's extraction of the corner and the grade's SDC
+# The final with the corner's early and late extraction and the grade's SDC
 # behind the built tree, as the views were written, but with the SDC's port
 # drivers.
 if {$step eq "flat"} {
     source flow/corners.tcl
     set corner $::env(CORNER_ONLY)
-    require_file $final/porrima.odb
-    require_file $final/porrima_$corner.spef
-    require_file $::env(SDC)
-    require_file $::env(TIMING_VIEW_SDC)
+    foreach path [list $final/porrima.odb $final/porrima_$corner.spef $final/porrima_early_$corner.spef \
+        $::env(SDC) $::env(TIMING_VIEW_SDC)] {
+        require_file $path
+    }
     read_db $final/porrima.odb
     source $platform/setRC.tcl
-    read_spef $final/porrima_$corner.spef
+    read_spef -max $final/porrima_$corner.spef
+    read_spef -min $final/porrima_early_$corner.spef
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
@@ -340,6 +341,12 @@ proc compare_ports {case flat abstract report} {
         $compared [lindex $optimism 0] [lindex $optimism 1] [expr {-[lindex $pessimism 0]}] [lindex $pessimism 1]]
 }
 
+# The port patterns are written for get_ports, where [*] is a bus. In
+# string match the brackets would be a character class, so they are escaped.
+proc name_pattern {pattern} {
+    string map {[ \\[ ] \\]} $pattern
+}
+
 # Sign-off's figures from its own extraction and STA, one row an endpoint.
 # An output port is an endpoint of its own, so its figure is exact. An input
 # counts only where it starts the worst path to some endpoint, so its
@@ -356,10 +363,10 @@ proc signoff_slacks {path} {
         foreach {group inputs outputs} $::groups {
             set hit 0
             foreach pattern $inputs {
-                if {[string match $pattern $start]} { set hit 1 }
+                if {[string match [name_pattern $pattern] $start]} { set hit 1 }
             }
             foreach pattern $outputs {
-                if {$port && [string match $pattern $end]} { set hit 1 }
+                if {$port && [string match [name_pattern $pattern] $end]} { set hit 1 }
             }
             if {$hit && (![dict exists $found $group,$side] || $slack < [dict get $found $group,$side])} {
                 dict set found $group,$side $slack

@@ -84,8 +84,25 @@ COMMITTED_VIEWS := porrima.lef $(foreach corner,$(VIEW_CORNERS),porrima_$(corner
 	$(foreach mode,$(VIEW_MODES),porrima_$(mode).sdc) spare_map.csv porrima_scan.txt
 RELEASE_FILES := $(FINAL_DIR)/porrima.gds $(VIEWS_DIR)/porrima.v $(VIEWS_DIR)/porrima_supplies.v $(VIEWS_DIR)/porrima.spef
 
-$(VIEWS_DIR)/views.sha256: $(FINAL_DIR)/porrima.def FORCE
-	$(call input_hash,$(FINAL_DIR)/porrima.odb $(FINAL_DIR)/porrima.spef $(BACKEND_INPUTS) flow/views.tcl \
+# The early side of the timing views is extracted as sign-off extracts the
+# final, from its DEF (see tools/README.rst for the extractor).
+EARLY_SPEF := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/porrima_early_$(corner).spef)
+
+$(FINAL_DIR)/early.sha256: $(FINAL_DIR)/porrima.def FORCE
+	$(call input_hash,$(FINAL_DIR)/porrima.def $(BACKEND_INPUTS) flow/extract_early.tcl,$(EXTRACT) $(OUTLINE))
+
+$(FINAL_DIR)/porrima_early.spef: $(FINAL_DIR)/early.sha256
+	@start=$$(date +%s); \
+	$(EXTRACT) flow/extract_early.tcl > $(FINAL_DIR)/early.log 2>&1 || \
+	    { tail -20 $(FINAL_DIR)/early.log; rm -f $@; echo "FAIL early-parasitics: extraction ended badly (log $(FINAL_DIR)/early.log)"; exit 1; }; \
+	echo "early-parasitics $$(( $$(date +%s) - start )) s" | tee -a $(FINAL_DIR)/early.log
+
+$(EARLY_SPEF): $(FINAL_DIR)/porrima_early.spef ;
+
+early-parasitics: $(FINAL_DIR)/porrima_early.spef
+
+$(VIEWS_DIR)/views.sha256: $(FINAL_DIR)/porrima.def $(FINAL_DIR)/porrima_early.spef FORCE
+	$(call input_hash,$(FINAL_DIR)/porrima.odb $(FINAL_DIR)/porrima.spef $(EARLY_SPEF) $(BACKEND_INPUTS) flow/views.tcl \
 	    flow/common.tcl flow/scan_description.tcl,$(PNR) $(OUTLINE) $(VIEW_CORNERS) $(VIEW_MODES))
 
 $(VIEWS_DIR)/porrima.lef: $(VIEWS_DIR)/views.sha256
@@ -204,7 +221,7 @@ signoff-outline:
 clean-backend:
 	rm -rf $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
-.PHONY: spares cts groute decap droute eco fill final gds views views-commit tiles route-picture clock-picture signoff \
+.PHONY: spares cts groute decap droute eco fill final gds early-parasitics views views-commit tiles route-picture clock-picture signoff \
 	finals signoff-outline outline-picture \
 	slack-histogram \
 	tap-currents clean-backend

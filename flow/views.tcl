@@ -4,7 +4,20 @@ set views $::env(VIEWS_DIR)
 file mkdir $views
 read_db $final/porrima.odb
 source $platform/setRC.tcl
-read_spef $final/porrima_$corner.spef
+
+# PARASITICS
+# The flow's extraction counts the metal fill and gives about 10% more
+# capacitance than sign-off's, which made the hold arcs optimistic by up to
+# 0.117 ns. A timing view therefore takes its early side from sign-off's
+# extraction (make early-parasitics) and its late side from the flow's. The
+# constraint views keep the flow's extraction alone, so that the reference
+# registers of the committed SDC stay where they are.
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
+    read_spef $final/porrima_$corner.spef
+} else {
+    read_spef -max $final/porrima_$corner.spef
+    read_spef -min $final/porrima_early_$corner.spef
+}
 
 # The tool's own first line names its version and build, which would make
 # a committed view differ from the next build after a tool update. It is
