@@ -10,6 +10,12 @@ PNR = laypnr -threads 4 -no_splash -exit
 # tools/eqcheck.sh NETLIST STAGES OUT_DIR
 EQUIV = sh tools/eqcheck.sh
 
+# EARLY PARASITICS
+# laypnr's extract_parasitics counts the metal fill and has no engine that
+# leaves it out, so OpenROAD extracts the timing views' early side from the
+# final DEF as sign-off does. OpenRCX runs on one thread whatever is set.
+EXTRACT = openroad -threads 4 -no_splash -exit
+
 # PICTURES
 # laypnr draws no pictures, so the open OpenROAD reads the placed DEF.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
