@@ -723,15 +723,10 @@ failing case in those trials.
        markers in the deck's report. Sign-off takes the kit's macros as
        black boxes and does not see it.
      - high
-     - Open. One row height between the rows removes the gap, but the
-       first layouts with it missed the register skew limit (0.394 ns
-       released, 0.433 ns compact) and the clock slew limit (280 ps at a
-       table capture gate), and moved 67 and 73 west pins. Two tree rules
-       for nets that cross the table rows closed the released outline
-       (0.334 ns, 197 ps) but left the compact one at 0.408 ns, so the rows
-       stay abutted until the tree is closed with the gap.
-     - ``make trial-drc`` on both outlines fails on the 14 M2.b markers
-       (``signoff/pending``).
+     - Open at release 2.3. Closed in release 2.4 by a 0.84 um slit
+       between the rows with the tree built again (rows V1 to V3 below).
+     - ``make trial-drc`` on both outlines failed on the 14 M2.b markers at
+       release 2.3.
    * - T2
      - The GDS stream read both SRAM layouts into one library, which
        merged their 125 shared sub-cells and drew the shapes of 121 of
@@ -776,3 +771,91 @@ failing case in those trials.
      - ``make trial-drc`` runs the deck on each SRAM layout alone and
        counts a marker as the kit's only for a rule found there and a
        place inside a copy of that SRAM.
+
+Release 2.4: the table rows apart
+---------------------------------
+
+Release 2.4 moves bank 0's table row 0.84 um north to close T1 and builds
+both layouts again from the same netlist and constraints. The plan was read
+against the release 2.3 gap trial before any layout was made, and each row
+below names its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - The plan kept the committed LEF byte for byte, but the views write
+       each pin's antenna figures from the block's own routing. A new
+       layout changed them on 142 of 196 pins (151 on the compact
+       outline), so sign-off's rebuilt check would fail in every
+       configuration and a kept LEF would give the chip's antenna check
+       false figures.
+     - high
+     - Pin rectangles, taps, bands and obstruction are held to a pin table
+       written from the release 2.3 abstract (``flow/pin_table.py``,
+       ``flow/pins``), which the floorplan places the pins from. The LEF
+       is reissued with its new antenna figures.
+     - ``make check-abstract`` holds the LEF to the table and fails on a
+       pin moved by one track (fault ``pin_off_table``); sign-off's
+       rebuilt check in all three configurations.
+   * - V2
+     - Gated groups whose registers the placer spread north and south of
+       the table rows (13 gates on each outline, among them the eight LLR
+       output buffer entries of 49 flops each) drive a wire round the rows
+       from one gate, which no tree rule can avoid.
+     - high
+     - After global placement each such group goes into a fence on the
+       side that holds most of its registers and the placer runs again.
+       Moving the registers without a fence did not hold.
+     - The floorplan check fails where a gated group spans the rows: 13 on
+       release 2.3's placed design, one on a planted register
+       (``tests/faults/span_table_rows.tcl``). Own skew and clock slew
+       checks on both finals.
+   * - V3
+     - The gap trial's tree diagnosis came from layouts whose pins had
+       moved, and it left three results open (compact 0.408 ns with every
+       cross-row load on its own side, 0.451 ns with the pins put back,
+       a slit blockage making skew worse).
+     - medium
+     - The builder's tree nets that crossed the rows were counted on every
+       layout (10 to 22). Each was routed through a table gap or round the
+       rows' ends, and the rules of the gap trial moved only leaf loads.
+       The sinks under the rows now hang on a south root, so one feed
+       crosses the rows. No slit blockage is drawn.
+     - Runs record *Table rows apart* (skew by region and tree level on
+       the global route, crossing counts); own skew 0.277 and 0.294 ns,
+       clock slew 176 and 183 ps on the finals.
+   * - V4
+     - The trial's deck ran in R0 only in the hand-off checks, and never on
+       the compact outline's MY layout.
+     - low
+     - The release run keeps R0. The MY trial of each outline runs once on
+       the release layouts, the deck included.
+     - Runs record *Release 2.4*.
+   * - V5
+     - The timing abstract check printed sign-off's per-port figures
+       beside flat ones, but its Tcl pattern for a bus (``ahb_hrdata[*]``)
+       matched no bus bit, so the printed sign-off column compared other
+       ports. That was most of the 0.5 ns left untraced at release 2.3 on
+       AHB setup.
+     - low
+     - The patterns escape their brackets.
+     - ``make check-timing-abstract`` prints sign-off's figures for the
+       bus groups.
+   * - V6
+     - The flow's extraction counts the metal fill, and sign-off's leaves
+       it out (10% less capacitance over all nets). Timing views written
+       from the flow's extraction alone were up to 0.117 ns more
+       optimistic on hold than flat timing on sign-off's extraction.
+     - high
+     - The views and their check read the flow's extraction as the late
+       side and sign-off's as the early side (``make early-parasitics``).
+     - ``make check-timing-abstract`` fails with release 2.3's views
+       against the new pair (hold up to 0.191 ns optimistic) and passes on
+       the release 2.4 views.

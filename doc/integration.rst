@@ -165,11 +165,11 @@ its own, which its committed SDC names.
    * - clock
      - reference register
    * - ``core_clk``
-     - ``u_metric.u_lane_1.offset_i[10]$_DFF_PN0_/CLK``
+     - ``u_metric.u_lane_11.residual[2]$_DFF_PN0_/CLK``
    * - ``fabric_clk``
-     - ``u_ahb.phase_word[0]$_DFFE_PP_/CLK``
+     - ``u_ahb.send_b[10]$_DFF_P_/CLK``
    * - ``tck``
-     - ``u_tap.u_status_sync.first_stage[0]$_DFF_PN0_/CLK``
+     - ``u_tap.scan_mode$_DFFE_PN0P_/CLK``
 
 The latencies from the compact outline's timing abstracts and the arrivals
 at these registers are given as in *Clocks*.
@@ -185,79 +185,79 @@ at these registers are given as in *Clocks*.
      - register, late (ns)
    * - ``core_clk``
      - slow
-     - 1.697
-     - 2.509
-     - 2.287
-     - 2.528
+     - 1.489
+     - 2.337
+     - 2.107
+     - 2.370
    * - ``core_clk``
      - typ
-     - 1.065
-     - 1.599
-     - 1.454
-     - 1.607
+     - 0.961
+     - 1.492
+     - 1.334
+     - 1.499
    * - ``core_clk``
      - fast
-     - 0.700
-     - 1.080
-     - 0.968
-     - 1.070
+     - 0.669
+     - 1.013
+     - 0.891
+     - 0.999
    * - ``fabric_clk``
      - slow
-     - 1.256
-     - 1.327
-     - 1.265
-     - 1.398
+     - 1.141
+     - 1.276
+     - 1.178
+     - 1.349
    * - ``fabric_clk``
      - typ
-     - 0.784
-     - 0.840
-     - 0.773
-     - 0.854
+     - 0.705
+     - 0.806
+     - 0.742
+     - 0.849
    * - ``fabric_clk``
      - fast
-     - 0.516
-     - 0.563
-     - 0.498
-     - 0.551
+     - 0.466
+     - 0.544
+     - 0.496
+     - 0.564
    * - ``tck``
      - slow
-     - 0.702
-     - 0.711
-     - 0.735
-     - 0.813
+     - 0.699
+     - 0.729
+     - 0.733
+     - 0.835
    * - ``tck``
      - typ
-     - 0.456
-     - 0.461
-     - 0.468
-     - 0.517
-   * - ``tck``
-     - fast
-     - 0.317
-     - 0.326
-     - 0.317
-     - 0.350
-   * - ``tck`` (falling edge)
-     - slow
-     - 0.722
-     - 0.728
-     - 0.738
-     - 0.816
-   * - ``tck`` (falling edge)
-     - typ
+     - 0.457
      - 0.474
-     - 0.481
+     - 0.470
+     - 0.535
+   * - ``tck``
+     - fast
+     - 0.322
+     - 0.333
+     - 0.322
+     - 0.365
+   * - ``tck`` (falling edge)
+     - slow
+     - 0.718
+     - 0.747
+     - 0.738
+     - 0.837
+   * - ``tck`` (falling edge)
+     - typ
      - 0.475
-     - 0.525
+     - 0.492
+     - 0.479
+     - 0.543
    * - ``tck`` (falling edge)
      - fast
-     - 0.327
-     - 0.337
-     - 0.323
-     - 0.357
+     - 0.331
+     - 0.343
+     - 0.328
+     - 0.371
 
 Source: the compact outline's timing abstracts (earliest, latest) and
-``make check-timing-abstract OUTLINE=compact`` on the release 2.2 finals
+``make check-timing-abstract OUTLINE=compact`` on the release 2.4 finals
 (register columns).
 
 Views
@@ -363,6 +363,15 @@ Placement and routing at the top
   pins included, so the top reaches each signal pin on the pin's own layer
   from outside the outline (Metal2 on the north and south edges, Metal3 on
   the west edge), never by a via over the block.
+- The pin rectangles, the ten taps, the strap bands and the obstruction
+  are those of release 2.3 and stay so: the floorplan places every pin from
+  a pin table written from the release 2.3 abstract, and the abstract check
+  holds the LEF to it. The LEF is reissued with every layout, because its
+  antenna figures come from the block's own routing. From release 2.3 to
+  2.4 they changed on 142 of the 196 pins (151 on the compact outline). The
+  largest ``ANTENNAMAXAREACAR`` is now 170.06 on ``s_axis_tdata[12]``
+  (225.91 on ``scan_in[4]`` before), and 241.73 on ``s_axis_tdata[14]`` on
+  the compact outline (257.26 on ``s_axis_tuser`` before).
 - The abstract carries the antenna figures of every input pin that a gate
   inside the block reads. The 32 inputs that nothing reads (``ahb_haddr[1:0]``,
   ``ahb_hsize``, ``ahb_htrans[0]``, ``ahb_hwdata[31:12]`` and
@@ -394,9 +403,8 @@ makes it as follows:
   kit's Activ and GatPoly patterns.
 
 The trial routes with no overflow, DRC marker, antenna violation or open
-net, in R0 and MY on both outlines. One input, ``s_axis_tdata[3]``, reaches
-163.7 of the 200 antenna ratio inside the block, and the router put one
-layer jumper on its 40 um stub. The merged layout joins each strap to
+net, in R0 and MY on both outlines. On each outline one input needed an
+antenna repair, one layer jumper on its stub. The merged layout joins each strap to
 exactly its five taps and each top pin to its block pin, and keeps
 TM2.bR. The timing abstracts time every port group within 20 ps of flat
 timing of the final (*Port timing*).
@@ -504,11 +512,11 @@ every port delay of that clock.
    * - clock
      - reference register
    * - ``core_clk``
-     - ``u_metric.u_lane_13.diff_q[6]$_DFF_PN0_/CLK``
+     - ``u_metric.held_i[30]$_DFF_PN0_/CLK``
    * - ``fabric_clk``
-     - ``u_ahb.send_a[8]$_DFF_P_/CLK``
+     - ``u_ahb.phase_word[3]$_DFFE_PP_/CLK``
    * - ``tck``
-     - ``u_tap.u_status_sync.second_stage[2]$_DFF_PN0_/CLK``
+     - ``u_tap.dr_shift[8]$_DFFE_PN0P_/CLK``
 
 Each timing abstract gives the latency from the clock pin to the earliest
 and the latest sink of the block (``min_clock_tree_path`` and
@@ -539,79 +547,79 @@ well, on which ``tms`` and ``tdi`` are constrained.
      - register, late (ns)
    * - ``core_clk``
      - slow
-     - 1.882
-     - 2.769
-     - 2.435
-     - 2.691
+     - 1.513
+     - 2.366
+     - 2.110
+     - 2.418
    * - ``core_clk``
      - typ
-     - 1.174
-     - 1.751
-     - 1.533
-     - 1.694
+     - 0.967
+     - 1.492
+     - 1.330
+     - 1.520
    * - ``core_clk``
      - fast
-     - 0.783
-     - 1.172
-     - 1.021
-     - 1.128
-   * - ``fabric_clk``
-     - slow
-     - 1.260
-     - 1.335
-     - 1.276
-     - 1.410
-   * - ``fabric_clk``
-     - typ
-     - 0.793
-     - 0.841
-     - 0.807
-     - 0.892
-   * - ``fabric_clk``
-     - fast
-     - 0.526
-     - 0.562
-     - 0.541
-     - 0.598
-   * - ``tck``
-     - slow
-     - 0.908
-     - 0.917
-     - 0.897
-     - 0.991
-   * - ``tck``
-     - typ
-     - 0.583
-     - 0.590
-     - 0.574
-     - 0.635
-   * - ``tck``
-     - fast
-     - 0.404
-     - 0.409
-     - 0.395
-     - 0.437
-   * - ``tck`` (falling edge)
-     - slow
-     - 0.923
-     - 0.931
-     - 0.904
+     - 0.663
      - 0.999
+     - 0.876
+     - 0.997
+   * - ``fabric_clk``
+     - slow
+     - 1.213
+     - 1.377
+     - 1.214
+     - 1.447
+   * - ``fabric_clk``
+     - typ
+     - 0.759
+     - 0.865
+     - 0.745
+     - 0.883
+   * - ``fabric_clk``
+     - fast
+     - 0.494
+     - 0.574
+     - 0.483
+     - 0.567
+   * - ``tck``
+     - slow
+     - 0.828
+     - 0.866
+     - 0.842
+     - 0.969
+   * - ``tck``
+     - typ
+     - 0.538
+     - 0.561
+     - 0.539
+     - 0.621
+   * - ``tck``
+     - fast
+     - 0.376
+     - 0.392
+     - 0.370
+     - 0.424
+   * - ``tck`` (falling edge)
+     - slow
+     - 0.852
+     - 0.885
+     - 0.852
+     - 0.976
    * - ``tck`` (falling edge)
      - typ
-     - 0.602
-     - 0.608
-     - 0.588
-     - 0.650
+     - 0.560
+     - 0.581
+     - 0.553
+     - 0.632
    * - ``tck`` (falling edge)
      - fast
-     - 0.415
-     - 0.421
-     - 0.405
-     - 0.447
+     - 0.388
+     - 0.403
+     - 0.379
+     - 0.432
 
-Source: timing abstracts of revision C (earliest, latest) and
-``make check-timing-abstract`` on the release 2.2 finals (register
+Source: timing abstracts of release 2.4 (earliest, latest) and
+``make check-timing-abstract`` on the release 2.4 finals (register
 columns).
 
 A port budget counts from the arrival at the reference register, which the

@@ -3,8 +3,8 @@ Porrima-JMD physical plan
 
 ``porrima`` is laid out as one flat block in IHP SG13G2: a 4.5:1 rectangle
 with the six window macros in a row along the north edge, the demodulator
-band under them, and the six table macros in two rows back to back in the
-south half. Samples enter from the north, LLRs leave to the south, and AHB,
+band under them, and the six table macros in two rows in the south half,
+facing each other across a 0.84 um slit. Samples enter from the north, LLRs leave to the south, and AHB,
 JTAG and scan sit on the west edge. The outline was fixed at the RTL freeze
 (runs record *RTL freeze*). The flow closes the layout at the 135 MHz
 grade, and the 120 MHz grade is signed off on the same final. The other
@@ -63,7 +63,7 @@ the outline leaves once the macro rows, halos and strip are taken off.
      - 10 um
      -
    * - demodulator band
-     - 374.40 um
+     - 373.56 um
      - window capture registers, sample input, pilot estimator, the lanes on
        both sides of the search and the trackers
    * - halo
@@ -72,9 +72,12 @@ the outline leaves once the macro rows, halos and strip are taken off.
    * - table row 0 (bank 0)
      - 191.34 um
      - three 512x64 macros, MX, pins facing north into the band
+   * - slit
+     - 0.84 um
+     -
    * - table row 1 (bank 1)
      - 191.34 um
-     - three 512x64 macros, R0, back to back with row 0, pins facing south
+     - three 512x64 macros, R0, pins facing south
    * - south strip, halo included
      - 60.48 um
      - bank 1's capture and write registers
@@ -89,6 +92,21 @@ estimator and the LLR readout.
 The strip was planned at 40 um. Bank 1's buses overflowed it and the 20 um
 gaps between the table macros, so both were widened to 60 um (runs record
 *South strip and table gaps*).
+
+Up to release 2.3 the two rows stood back to back. The kit's 512x64 layout
+draws NWell and 2.81 um wide Metal4 stripes up to its north edge and Metal2
+0.025 um from it, so the abutted rows broke M2.b (0.05 um against 0.21 um).
+The kit's deck found this in the block's GDS as built (runs record
+*Hand-off trials*), while sign-off takes the macros as black boxes and did
+not. Bank 0's row therefore stands 0.84 um higher. Across the slit the
+rules are NW.b (0.62 um, both wells on VDD), the wide Metal4 spacing
+(0.24 um) and M2.b less the two 0.025 um margins (0.16 um). We take the
+least multiple of the Metal3 and Metal5 pitch (0.42 um) above the largest,
+so that bank 0's pins keep their place on the tracks. One row height
+(3.78 um) would also do, but moves the band more. The rows already stop
+10 um short of every macro, so no cell enters the slit, and the band gives
+up 0.84 um. The kit's deck on two facing 512x64 layouts found M2.b at 0 um
+and nothing at 0.84 um (runs record *Table rows apart*).
 
 Halos and channels
 ------------------
@@ -308,6 +326,19 @@ cost in register skew (0.657 ns at the slow corner, 0.238 ns at release
   moved halfway along its wire or to the middle of its loads. No stage is
   added, because a stage on part of a net's loads puts their registers
   late.
+- A gated group whose registers the placer spreads north and south of the
+  table rows (the eight LLR output buffer entries among 13 such gates) is
+  held to the side that holds most of them by a fence for a second
+  placement pass, since one gate output cannot reach both sides without a
+  wire round the rows. The floorplan check fails where a gated group
+  spans the rows.
+- The builder joins its clusters by straight wires, and every tree wire
+  that crossed the table rows was routed through a table gap or round the
+  rows' ends, far longer than it counted. The sinks under the rows
+  therefore hang on a south root, a buffer in the strip below the table gap
+  nearest their centre, whose tree the builder balances against the rest.
+  Its feed is the one tree wire that crosses the rows on purpose (runs
+  record *Table rows apart*).
 - The macro branches start from one buffer beside the root buffer, so
   their load delays every register alike. Each table macro's branch aims at
   0.58 ns ahead of its own capture registers, found from the macro's data
@@ -600,11 +631,11 @@ outline therefore keeps the released topology, with the strip widened to
      - 118.78 um, gaps 127.35 um
      - 118.78 um, gaps 61.51 um
    * - demodulator band
-     - 374.40 um
-     - 276.12 um
-   * - table rows, back to back
-     - 382.68 um, gaps 60 um, 960 um free at each end
-     - 382.68 um, gaps 80 um, 742 um free at each end
+     - 373.56 um
+     - 275.28 um
+   * - table rows with the slit
+     - 383.52 um, gaps 60 um, 960 um free at each end
+     - 383.52 um, gaps 80 um, 742 um free at each end
    * - south strip
      - 60.48 um (16 rows)
      - 75.60 um (20 rows)
