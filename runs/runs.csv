@@ -60,3 +60,10 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 28_release_23,56209,release (120 MHz),1.107,0.0,0.087,,0,1046069,56.5,make signoff --release from a clean clone at 351ed00: SIGNOFF PASS; GDS streamed again (bc5504ee); DEF as release 2.2
 28_release_23,56209,release (135 MHz),0.181,0.0,0.087,,0,1046069,56.5,the same run: SIGNOFF PASS
 28_release_23,56209,release (compact outline at 120 MHz),0.942,0.0,0.107,,0,1037944,67.7,the same run: SIGNOFF PASS; own checks 8 of 8 on both finals; hand-off checks pass but the trial DRC (M2.b open); exit 2 after 166 min
+29_table_rows_apart,56209,tree stage (gap and held pins; released),,,,,,,,0.84 um slit and pins from the table; 22 tree nets cross the rows; skew 1.204 ns and clock slew 712 ps on the trial route
+29_table_rows_apart,56209,tree stage (gap and held pins; compact),,,,,,,,18 tree nets cross the rows; 0.542 ns and 209 ps on the trial route
+29_table_rows_apart,56209,tree stage (fences; released),,,,,,,,13 gated groups fenced to one side; 10 nets cross; 0.351 ns and 197 ps
+29_table_rows_apart,56209,tree stage (fences; compact),,,,,,,,13 gated groups fenced; 6 nets cross; 1.390 ns and 1632 ps
+29_table_rows_apart,56209,final (120 MHz),1.213,0.0,0.083,,,1044445,56.4,south root: one net crosses the rows; own skew 0.277 ns and clock slew 176 ps; sign-off slack and electrical only
+29_table_rows_apart,56209,final (135 MHz),0.287,0.0,0.083,,,1044445,56.4,the same final
+29_table_rows_apart,56209,final (compact outline at 120 MHz),0.382,0.0,0.109,,,1048059,68.0,own skew 0.294 ns and clock slew 183 ps
