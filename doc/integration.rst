@@ -410,17 +410,12 @@ TM2.bR. The timing abstracts time every port group within 20 ps of flat
 timing of the final (*Port timing*).
 
 The kit's deck with density, run on the merged layout with no waiver,
-finds two rules broken, both inside the kit's SRAMs:
-
-- M2.b between the two table rows, which stand back to back. The 512x64
-  layout draws Metal2 0.025 um from the edge where the rows meet, so 0.05 um
-  is left against 0.21 um, at 3,864 places (14 markers in the report).
-  This is a fault of the block's floorplan that stays open in this release
-  (README, *Status*). A chip-level DRC will report it until the rows are
-  moved apart.
-- ``metal1_pin_Offgrid``, 6,912 markers on the Metal1 pin shapes of the
-  SRAM layouts, which lie off the 5 nm grid in the kit's own files. The
-  deck reports the same rule on each SRAM layout alone.
+finds one rule broken, inside the kit's SRAMs: ``metal1_pin_Offgrid``,
+6,912 markers on the Metal1 pin shapes of the SRAM layouts, which lie off
+the 5 nm grid in the kit's own files. The deck reports the same rule on
+each SRAM layout alone. Up to release 2.3 it also found M2.b between the
+two table rows, which stood back to back. The rows now stand 0.84 um apart
+(`Porrima-JMD physical plan`, *Rows and bands*).
 
 Power
 -----
