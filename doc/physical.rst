@@ -108,6 +108,13 @@ so that bank 0's pins keep their place on the tracks. One row height
 up 0.84 um. The kit's deck on two facing 512x64 layouts found M2.b at 0 um
 and nothing at 0.84 um (runs record *Table rows apart*).
 
+.. figure:: porrima_table_slit.png
+   :width: 700
+
+   The slit between the two rows at the west edge of the middle table
+   macros, with the table gap to the left (Metal1 to Metal5 and NWell,
+   ``make slit-picture``).
+
 Halos and channels
 ------------------
 

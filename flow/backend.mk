@@ -168,6 +168,14 @@ $(PICTURES)_congestion.png: $(ROUTE_DIR)/groute.def flow/routing_layers.tcl flow
 
 route-picture: $(PICTURES)_routed.png $(PICTURES)_congestion.png
 
+# The slit between the table rows at the west edge of the middle macros,
+# from the final GDS
+$(PICTURES)_table_slit.png: $(FINAL_DIR)/porrima.gds flow/slit_picture.py
+	$(KLAYOUT) -rd gds_file=$(FINAL_DIR)/porrima.gds -rd layer_file=$(PLATFORM_DIR)/sg13g2.lyp -rd out_file=$@ \
+	    -r flow/slit_picture.py
+
+slit-picture: $(PICTURES)_table_slit.png
+
 # Both outlines' routed finals at one scale, the released one above
 doc/porrima_outlines.png: flow/outline_picture.py
 	$(MAKE) doc/porrima_routed.png OUTLINE=released
@@ -221,7 +229,7 @@ signoff-outline:
 clean-backend:
 	rm -rf $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
-.PHONY: spares cts groute decap droute eco fill final gds early-parasitics views views-commit tiles route-picture clock-picture signoff \
+.PHONY: spares cts groute decap droute eco fill final gds early-parasitics views views-commit tiles route-picture clock-picture slit-picture signoff \
 	finals signoff-outline outline-picture \
 	slack-histogram \
 	tap-currents clean-backend
