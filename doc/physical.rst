@@ -13,7 +13,7 @@ figures are those of the final of release 1.1 (runs records *Closure at
 
 .. figure:: porrima_placed.png
 
-   Placed layout after scan stitching and detailed placement (supply layers
+   Placed layout of release 2.4 after scan stitching and detailed placement (supply layers
    hidden).
 
 Outline
@@ -361,7 +361,7 @@ slow corner (own skew check, limit 0.35 ns), the worst clock pin slew is
 .. figure:: porrima_clock_tree.png
    :width: 800
 
-   Core clock tree of the release 2.0 final, with the clock gates marked
+   Core clock tree of the release 2.4 final, with the clock gates marked
    (``make clock-picture``).
 
 At placement the modelled lead makes the macro write data look safe for
