@@ -69,10 +69,12 @@ puts [format "CHECK outline %s (%s), die %.2f x %.2f, aspect %.3f, placed utiliz
 # MACRO ROWS AND ORIENTATION
 # Table rows over the outline's south strip, facing each other across a
 # slit. The kit's 512x64 layout draws NWell and wide Metal4 up to its north
-# edge and Metal2 0.025 um from it, so the slit is at least NW.b (0.62 um),
-# the largest of the rules across it, and a multiple of the Metal3 and
-# Metal5 track pitch (0.42 um); back to back, the kit's deck found M2.b.
-set slit_min 0.62
+# edge and Metal2 0.025 um from it, and the deck takes the two macros' edge
+# wells for different nets, so the slit is at least NW.b1 (1.8 um), the
+# largest of the rules across it, and a multiple of the Metal3 and Metal5
+# track pitch (0.42 um). Back to back, the kit's deck found M2.b, and at
+# 0.84 um NW.b1.
+set slit_min 1.8
 set slit_pitch 0.42
 
 # Window macros in a north row are R0 flush with the north core edge. In end bays each

@@ -129,15 +129,16 @@ set table_gap [outline table_gap]
 # 2.81 um wide Metal4 stripes up to the edge and Metal2 0.025 um from it.
 # Back to back, that left 0.05 um of Metal2 against M2.b (0.21 um), which
 # the kit's deck found in the block's GDS as built. Across the slit the
-# wells of both macros are tied to VDD (NW.b, 0.62 um), the wide Metal4
-# stripes need the wide Metal4 spacing (0.24 um) and Metal2 needs
-# 0.21 - 2 x 0.025 um; the largest, 0.62 um, is the least gap. The gap is
-# kept a multiple of 0.42 um, the Metal3 and Metal5 track pitch, so that
-# bank 0's pins and supply pins keep their place on the tracks; the least
-# such multiple, 0.84 um, moves the rest of the floorplan least. The rows
-# stop 10 um short of every macro edge, so no cell enters the slit.
+# deck takes the two macros' edge wells for different nets in the block,
+# so NW.b1 (1.8 um of PWell between them) binds, over the wide Metal4
+# spacing (0.24 um) and Metal2's 0.21 - 2 x 0.025 um. A slit of 0.84 um
+# passed the same-net NW.b but failed NW.b1 at sign-off. The gap is kept a
+# multiple of 0.42 um, the Metal3 and Metal5 track pitch, so that bank 0's
+# pins and supply pins keep their place on the tracks; the least such
+# multiple is 2.1 um. The rows stop 10 um short of every macro edge, so no
+# cell enters the slit.
 set track_pitch_y 0.42
-set table_row_gap_min [tcl::mathfunc::max 0.62 0.24 [expr {0.21 - 2 * 0.025}]]
+set table_row_gap_min [tcl::mathfunc::max 1.8 0.24 [expr {0.21 - 2 * 0.025}]]
 set table_row_gap [expr {ceil($table_row_gap_min / $track_pitch_y - 1e-9) * $track_pitch_y}]
 set table_row_width [expr {3 * $table_width + 2 * $table_gap}]
 set table_left [expr {$core_left + round(($core_width - $table_row_width) / 2.0 / $site_width) * $site_width}]
