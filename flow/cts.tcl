@@ -802,6 +802,82 @@ proc balance_branches {label names targets windows} {
     return $rebuilt
 }
 
+# SOUTH ROOT ON THE TRIAL ROUTE
+# The builder counts the south root's feed as a straight wire, but it runs
+# down a table gap, and the registers under the rows came out 0.25 ns
+# behind the rest on one layout. On the trial route the feed is therefore
+# hung again, from the tap and through the stages that bring the mean of
+# the south registers to that of the others, as a macro branch is hung.
+proc registers_below {net} {
+    set pins {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [input_loads $net] {
+            set master [[$iterm getInst] getMaster]
+            set output [clock_output $iterm]
+            if {$output ne ""} {
+                lappend queue [[[$iterm getInst] findITerm $output] getNet]
+            } elseif {[$master isSequential] && ![$master isBlock]} {
+                lappend pins [pin_name $iterm]
+            }
+        }
+    }
+    return $pins
+}
+
+proc south_offset {} {
+    set south [registers_below $::south_net]
+    set others [lmap pin [register_clock_pins] {
+        if {$pin in $south} continue
+        set pin
+    }]
+    expr {[mean_arrival $south] - [mean_arrival $others]}
+}
+
+proc balance_south {label} {
+    global south_net stage_delay
+    for {set round 1} {$round <= 3} {incr round} {
+        estimate_routes
+        set offset [south_offset]
+        puts [format "CTS south root %s round %d: its registers %+.3f ns from the others" $label $round $offset]
+        if {abs($offset) <= 0.03} {
+            break
+        }
+        set start [branch_start south_root]
+        set target [expr {[arrival [pin_name [end_pin south_root]]] - $offset}]
+        set stages [llength [chain_of south_root]]
+        set delay [expr {$stages ? ([arrival [pin_name [end_pin south_root]]] - [arrival [pin_name $start]]) / $stages : $stage_delay}]
+        set below {}
+        set queue [list $south_net]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            dict set below [$net getName] 1
+            foreach iterm [input_loads $net] {
+                set output [clock_output $iterm]
+                if {$output ne ""} {
+                    lappend queue [[[$iterm getInst] findITerm $output] getNet]
+                }
+            }
+        }
+        set taps [lmap tap [collect_taps] {
+            if {[dict exists $below [lindex $tap 0]]} continue
+            set tap
+        }]
+        lassign [pick_tap south_root $target $taps $delay {}] error net tap_arrival x y stages length
+        unset_dont_touch [get_cells south_clock_root]
+        hang south_root $net $x $y $stages
+        set_dont_touch [get_cells south_clock_root]
+        puts [format "CTS south root fed from %s at %.3f for %.3f, %.0f um, %d stages" $net $tap_arrival $target $length $stages]
+    }
+}
+
+dict set branch_ends south_root [list south_clock_root A]
+balance_south registers
+report_spread balanced
+
 # MACRO LEADS
 # Each macro's two clock pins are fed by a buffer 14 um in front of them, on
 # the side that they face, at the end of a branch. A window macro is
@@ -954,6 +1030,13 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 report_macro_leads branches
 report_spread branches
+
+# The macro branches load the tree, those of bank 1 on the south root's
+# side, so the south root is balanced once more.
+balance_south branches
+size_tree_wires south
+report_macro_leads south
+report_spread south
 
 set branch_buffers [lmap inst [$block getInsts] {
     if {![regexp {_clock_(buffer|stage\d+)$} [$inst getName]]} continue
