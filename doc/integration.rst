@@ -165,11 +165,11 @@ its own, which its committed SDC names.
    * - clock
      - reference register
    * - ``core_clk``
-     - ``u_metric.u_lane_11.residual[2]$_DFF_PN0_/CLK``
+     - ``u_tracker_a.q_sin[0]$_DFF_PN0_/CLK``
    * - ``fabric_clk``
-     - ``u_ahb.send_b[10]$_DFF_P_/CLK``
+     - ``u_ahb.send_a[4]$_DFF_P_/CLK``
    * - ``tck``
-     - ``u_tap.scan_mode$_DFFE_PN0P_/CLK``
+     - ``u_tap.dr_shift[25]$_DFFE_PN0P_/CLK``
 
 The latencies from the compact outline's timing abstracts and the arrivals
 at these registers are given as in *Clocks*.
@@ -185,76 +185,76 @@ at these registers are given as in *Clocks*.
      - register, late (ns)
    * - ``core_clk``
      - slow
-     - 1.489
-     - 2.337
-     - 2.107
-     - 2.370
+     - 1.458
+     - 2.470
+     - 2.095
+     - 2.400
    * - ``core_clk``
      - typ
-     - 0.961
-     - 1.492
-     - 1.334
-     - 1.499
+     - 0.934
+     - 1.580
+     - 1.324
+     - 1.514
    * - ``core_clk``
      - fast
-     - 0.669
-     - 1.013
-     - 0.891
-     - 0.999
+     - 0.642
+     - 1.070
+     - 0.882
+     - 1.005
    * - ``fabric_clk``
      - slow
-     - 1.141
-     - 1.276
-     - 1.178
-     - 1.349
+     - 1.285
+     - 1.392
+     - 1.266
+     - 1.446
    * - ``fabric_clk``
      - typ
-     - 0.705
-     - 0.806
-     - 0.742
-     - 0.849
+     - 0.815
+     - 0.864
+     - 0.799
+     - 0.910
    * - ``fabric_clk``
      - fast
-     - 0.466
-     - 0.544
-     - 0.496
-     - 0.564
-   * - ``tck``
-     - slow
-     - 0.699
-     - 0.729
-     - 0.733
-     - 0.835
-   * - ``tck``
-     - typ
-     - 0.457
-     - 0.474
-     - 0.470
+     - 0.536
+     - 0.583
      - 0.535
+     - 0.607
+   * - ``tck``
+     - slow
+     - 0.710
+     - 0.735
+     - 0.727
+     - 0.830
+   * - ``tck``
+     - typ
+     - 0.461
+     - 0.478
+     - 0.465
+     - 0.531
    * - ``tck``
      - fast
-     - 0.322
-     - 0.333
-     - 0.322
-     - 0.365
+     - 0.324
+     - 0.336
+     - 0.320
+     - 0.363
    * - ``tck`` (falling edge)
      - slow
-     - 0.718
-     - 0.747
-     - 0.738
-     - 0.837
+     - 0.727
+     - 0.750
+     - 0.731
+     - 0.832
    * - ``tck`` (falling edge)
      - typ
-     - 0.475
-     - 0.492
      - 0.479
-     - 0.543
+     - 0.495
+     - 0.475
+     - 0.539
    * - ``tck`` (falling edge)
      - fast
-     - 0.331
-     - 0.343
-     - 0.328
-     - 0.371
+     - 0.334
+     - 0.346
+     - 0.326
+     - 0.369
 
 Source: the compact outline's timing abstracts (earliest, latest) and
 ``make check-timing-abstract OUTLINE=compact`` on the release 2.4 finals
@@ -414,7 +414,7 @@ finds one rule broken, inside the kit's SRAMs: ``metal1_pin_Offgrid``,
 6,912 markers on the Metal1 pin shapes of the SRAM layouts, which lie off
 the 5 nm grid in the kit's own files. The deck reports the same rule on
 each SRAM layout alone. Up to release 2.3 it also found M2.b between the
-two table rows, which stood back to back. The rows now stand 0.84 um apart
+two table rows, which stood back to back. The rows now stand 2.1 um apart
 (`Porrima-JMD physical plan`, *Rows and bands*).
 
 Power
@@ -507,11 +507,11 @@ every port delay of that clock.
    * - clock
      - reference register
    * - ``core_clk``
-     - ``u_metric.held_i[30]$_DFF_PN0_/CLK``
+     - ``u_pilot.amp[0][2]$_DFF_P_/CLK``
    * - ``fabric_clk``
-     - ``u_ahb.phase_word[3]$_DFFE_PP_/CLK``
+     - ``u_ahb.status_copy[5]$_DFF_PN0_/CLK``
    * - ``tck``
-     - ``u_tap.dr_shift[8]$_DFFE_PN0P_/CLK``
+     - ``u_tap.dr_shift[25]$_DFFE_PN0P_/CLK``
 
 Each timing abstract gives the latency from the clock pin to the earliest
 and the latest sink of the block (``min_clock_tree_path`` and
@@ -542,76 +542,76 @@ well, on which ``tms`` and ``tdi`` are constrained.
      - register, late (ns)
    * - ``core_clk``
      - slow
-     - 1.513
-     - 2.366
-     - 2.110
-     - 2.418
+     - 1.573
+     - 2.376
+     - 2.095
+     - 2.431
    * - ``core_clk``
      - typ
-     - 0.967
-     - 1.492
+     - 1.003
+     - 1.527
      - 1.330
-     - 1.520
+     - 1.537
    * - ``core_clk``
      - fast
-     - 0.663
-     - 0.999
-     - 0.876
-     - 0.997
+     - 0.676
+     - 1.044
+     - 0.896
+     - 1.029
    * - ``fabric_clk``
      - slow
-     - 1.213
-     - 1.377
-     - 1.214
-     - 1.447
+     - 1.133
+     - 1.280
+     - 1.178
+     - 1.338
    * - ``fabric_clk``
      - typ
-     - 0.759
-     - 0.865
+     - 0.706
+     - 0.809
      - 0.745
-     - 0.883
+     - 0.845
    * - ``fabric_clk``
      - fast
-     - 0.494
-     - 0.574
-     - 0.483
-     - 0.567
+     - 0.471
+     - 0.541
+     - 0.500
+     - 0.564
    * - ``tck``
      - slow
-     - 0.828
+     - 0.845
+     - 0.893
+     - 0.865
+     - 0.990
+   * - ``tck``
+     - typ
+     - 0.541
+     - 0.577
+     - 0.552
+     - 0.631
+   * - ``tck``
+     - fast
+     - 0.375
+     - 0.402
+     - 0.378
+     - 0.431
+   * - ``tck`` (falling edge)
+     - slow
      - 0.866
-     - 0.842
-     - 0.969
-   * - ``tck``
-     - typ
-     - 0.538
-     - 0.561
-     - 0.539
-     - 0.621
-   * - ``tck``
-     - fast
-     - 0.376
-     - 0.392
-     - 0.370
-     - 0.424
-   * - ``tck`` (falling edge)
-     - slow
-     - 0.852
-     - 0.885
-     - 0.852
-     - 0.976
+     - 0.910
+     - 0.872
+     - 0.994
    * - ``tck`` (falling edge)
      - typ
-     - 0.560
-     - 0.581
-     - 0.553
-     - 0.632
+     - 0.563
+     - 0.596
+     - 0.565
+     - 0.643
    * - ``tck`` (falling edge)
      - fast
-     - 0.388
-     - 0.403
-     - 0.379
-     - 0.432
+     - 0.387
+     - 0.414
+     - 0.387
+     - 0.439
 
 Source: timing abstracts of release 2.4 (earliest, latest) and
 ``make check-timing-abstract`` on the release 2.4 finals (register
