@@ -723,7 +723,7 @@ failing case in those trials.
        markers in the deck's report. Sign-off takes the kit's macros as
        black boxes and does not see it.
      - high
-     - Open at release 2.3. Closed in release 2.4 by a 0.84 um slit
+     - Open at release 2.3. Closed in release 2.4 by a 2.1 um slit
        between the rows with the tree built again (rows V1 to V3 below).
      - ``make trial-drc`` on both outlines failed on the 14 M2.b markers at
        release 2.3.
@@ -775,7 +775,7 @@ failing case in those trials.
 Release 2.4: the table rows apart
 ---------------------------------
 
-Release 2.4 moves bank 0's table row 0.84 um north to close T1 and builds
+Release 2.4 moves bank 0's table row 2.1 um north to close T1 and builds
 both layouts again from the same netlist and constraints. The plan was read
 against the release 2.3 gap trial before any layout was made, and each row
 below names its failing case.
@@ -792,7 +792,7 @@ below names its failing case.
    * - V1
      - The plan kept the committed LEF byte for byte, but the views write
        each pin's antenna figures from the block's own routing. A new
-       layout changed them on 142 of 196 pins (151 on the compact
+       layout changed them on 141 of 196 pins (158 on the compact
        outline), so sign-off's rebuilt check would fail in every
        configuration and a kept LEF would give the chip's antenna check
        false figures.
@@ -829,8 +829,11 @@ below names its failing case.
        The sinks under the rows now hang on a south root, so one feed
        crosses the rows. No slit blockage is drawn.
      - Runs record *Table rows apart* (skew by region and tree level on
-       the global route, crossing counts); own skew 0.277 and 0.294 ns,
-       clock slew 176 and 183 ps on the finals.
+       the global route, crossing counts). With the south root's feed
+       balanced on the trial route the released final has 0.245 ns and
+       179 ps. The compact final has 0.390 ns and misses the limit, its
+       late registers in the band behind bank 0's capture gates
+       (``signoff/pending``).
    * - V4
      - The trial's deck ran in R0 only in the hand-off checks, and never on
        the compact outline's MY layout.
@@ -859,3 +862,23 @@ below names its failing case.
      - ``make check-timing-abstract`` fails with release 2.3's views
        against the new pair (hold up to 0.191 ns optimistic) and passes on
        the release 2.4 views.
+   * - V7
+     - With the views waiting for the early parasitics, the spare map of
+       the views was written before the views' folder existed in an empty
+       build, and the release run stopped after 7 min.
+     - low
+     - The spare map's rule makes its folder.
+     - The release 2.4 run from an empty ``build/`` (runs record
+       *Release 2.4*).
+   * - V8
+     - A slit of 0.84 um, sized for NW.b between wells of one net (both
+       macros' wells are tied to VDD), passed the kit's main rules on two
+       facing macros and in the trial top, but the kit's well rules in
+       sign-off take the two edge wells for different nets in the block
+       and found NW.b1 (1.8 um) at 780 places along the slit.
+     - high
+     - The slit is 2.1 um, the least multiple of 0.42 um over NW.b1, and
+       the floorplan check requires at least 1.8 um.
+     - Sign-off drc on all three configurations in the release 2.4 run;
+       the floorplan check fails on a slit of 0.84 um (runs record *Table
+       rows apart*).

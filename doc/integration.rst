@@ -368,9 +368,9 @@ Placement and routing at the top
   a pin table written from the release 2.3 abstract, and the abstract check
   holds the LEF to it. The LEF is reissued with every layout, because its
   antenna figures come from the block's own routing. From release 2.3 to
-  2.4 they changed on 142 of the 196 pins (151 on the compact outline). The
-  largest ``ANTENNAMAXAREACAR`` is now 170.06 on ``s_axis_tdata[12]``
-  (225.91 on ``scan_in[4]`` before), and 241.73 on ``s_axis_tdata[14]`` on
+  2.4 they changed on 141 of the 196 pins (158 on the compact outline). The
+  largest ``ANTENNAMAXAREACAR`` is now 164.75 on ``s_axis_tdata[22]``
+  (225.91 on ``scan_in[4]`` before), and 195.46 on ``s_axis_tdata[5]`` on
   the compact outline (257.26 on ``s_axis_tuser`` before).
 - The abstract carries the antenna figures of every input pin that a gate
   inside the block reads. The 32 inputs that nothing reads (``ahb_haddr[1:0]``,

@@ -4,7 +4,7 @@ Porrima-JMD physical plan
 ``porrima`` is laid out as one flat block in IHP SG13G2: a 4.5:1 rectangle
 with the six window macros in a row along the north edge, the demodulator
 band under them, and the six table macros in two rows in the south half,
-facing each other across a 0.84 um slit. Samples enter from the north, LLRs leave to the south, and AHB,
+facing each other across a 2.1 um slit. Samples enter from the north, LLRs leave to the south, and AHB,
 JTAG and scan sit on the west edge. The outline was fixed at the RTL freeze
 (runs record *RTL freeze*). The flow closes the layout at the 135 MHz
 grade, and the 120 MHz grade is signed off on the same final. The other
@@ -63,7 +63,7 @@ the outline leaves once the macro rows, halos and strip are taken off.
      - 10 um
      -
    * - demodulator band
-     - 373.56 um
+     - 372.30 um
      - window capture registers, sample input, pilot estimator, the lanes on
        both sides of the search and the trackers
    * - halo
@@ -73,7 +73,7 @@ the outline leaves once the macro rows, halos and strip are taken off.
      - 191.34 um
      - three 512x64 macros, MX, pins facing north into the band
    * - slit
-     - 0.84 um
+     - 2.10 um
      -
    * - table row 1 (bank 1)
      - 191.34 um
@@ -98,15 +98,18 @@ draws NWell and 2.81 um wide Metal4 stripes up to its north edge and Metal2
 0.025 um from it, so the abutted rows broke M2.b (0.05 um against 0.21 um).
 The kit's deck found this in the block's GDS as built (runs record
 *Hand-off trials*), while sign-off takes the macros as black boxes and did
-not. Bank 0's row therefore stands 0.84 um higher. Across the slit the
-rules are NW.b (0.62 um, both wells on VDD), the wide Metal4 spacing
-(0.24 um) and M2.b less the two 0.025 um margins (0.16 um). We take the
-least multiple of the Metal3 and Metal5 pitch (0.42 um) above the largest,
-so that bank 0's pins keep their place on the tracks. One row height
-(3.78 um) would also do, but moves the band more. The rows already stop
-10 um short of every macro, so no cell enters the slit, and the band gives
-up 0.84 um. The kit's deck on two facing 512x64 layouts found M2.b at 0 um
-and nothing at 0.84 um (runs record *Table rows apart*).
+not. Bank 0's row therefore stands 2.1 um higher. Across the slit the
+rules are NW.b1 (1.8 um of PWell between wells of different nets), the
+wide Metal4 spacing (0.24 um) and M2.b less the two 0.025 um margins
+(0.16 um). Both macros' wells are tied to VDD, but the kit's deck takes the
+two edge wells for different nets in the block: a first slit of 0.84 um,
+sized for the same-net NW.b (0.62 um), passed the deck on two facing
+512x64 layouts and in the trial top, and failed NW.b1 at sign-off at 780
+places along the slit. We take the least multiple of the Metal3 and Metal5
+pitch (0.42 um) above 1.8 um, so that bank 0's pins keep their place on the
+tracks. One row height (3.78 um) would also do, but moves the band more.
+The rows already stop 10 um short of every macro, so no cell enters the
+slit, and the band gives up 2.1 um (runs record *Table rows apart*).
 
 .. figure:: porrima_table_slit.png
    :width: 700
@@ -344,19 +347,23 @@ cost in register skew (0.657 ns at the slow corner, 0.238 ns at release
   rows' ends, far longer than it counted. The sinks under the rows
   therefore hang on a south root, a buffer in the strip below the table gap
   nearest their centre, whose tree the builder balances against the rest.
-  Its feed is the one tree wire that crosses the rows on purpose (runs
-  record *Table rows apart*).
+  Its feed is the one tree wire that crosses the rows on purpose, and it
+  is hung again on the trial route, after the wires are sized and after
+  the macro branches, from the tap and stages that bring the south
+  registers' mean to that of the others (runs record *Table rows
+  apart*).
 - The macro branches start from one buffer beside the root buffer, so
   their load delays every register alike. Each table macro's branch aims at
   0.58 ns ahead of its own capture registers, found from the macro's data
   outputs, and the own skew check fails below 0.45 ns to the earliest of
   them. The window branches aim at 0.5 ns.
 
-On the revision C final the register leaves spread over 0.349 ns at the
-slow corner (own skew check, limit 0.35 ns), the worst clock pin slew is
-172 ps, every table leads its earliest own capture register by at least
-0.587 ns, and the tree holds 1,581 buffers at the tree stage (runs record
-*Revision C*).
+On the release 2.4 final the register leaves spread over 0.245 ns at the
+slow corner (own skew check, limit 0.35 ns, 0.349 ns at release 2.3), the
+worst clock pin slew is 179 ps, and every table leads its earliest own
+capture register by at least 0.530 ns (runs record *Table rows apart*). The
+compact outline's final misses the skew limit (0.390 ns, README,
+*Status*).
 
 .. figure:: porrima_clock_tree.png
    :width: 800
@@ -638,11 +645,11 @@ outline therefore keeps the released topology, with the strip widened to
      - 118.78 um, gaps 127.35 um
      - 118.78 um, gaps 61.51 um
    * - demodulator band
-     - 373.56 um
-     - 275.28 um
+     - 372.30 um
+     - 274.02 um
    * - table rows with the slit
-     - 383.52 um, gaps 60 um, 960 um free at each end
-     - 383.52 um, gaps 80 um, 742 um free at each end
+     - 384.78 um, gaps 60 um, 960 um free at each end
+     - 384.78 um, gaps 80 um, 742 um free at each end
    * - south strip
      - 60.48 um (16 rows)
      - 75.60 um (20 rows)

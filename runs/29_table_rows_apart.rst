@@ -13,13 +13,13 @@ Slit
 ----
 
 The kit's 512x64 layout draws NWell and 2.81 um wide Metal4 up to its
-north edge and Metal2 0.025 um from it. Across the slit the rules are NW.b
-(0.62 um, both wells on VDD), the wide Metal4 spacing (0.24 um) and M2.b
-less the two margins (0.16 um). The floorplan takes the least multiple of
-the 0.42 um Metal3 and Metal5 pitch above 0.62 um, 0.84 um. Before any
-layout, two 512x64 layouts facing each other as the rows do (bank 1 in R0,
-bank 0 mirrored above it) went through the kit's main rule set with
-density, 130 s each:
+north edge and Metal2 0.025 um from it. The plan counted NW.b between
+wells of one net (0.62 um, both wells on VDD), the wide Metal4 spacing
+(0.24 um) and M2.b less the two margins (0.16 um), and the floorplan first
+took the least multiple of the 0.42 um Metal3 and Metal5 pitch above
+0.62 um, 0.84 um. Before any layout, two 512x64 layouts facing each other
+as the rows do (bank 1 in R0, bank 0 mirrored above it) went through the
+kit's main rule set with density, 130 s each:
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,24 @@ density, 130 s each:
      - ``metal1_pin_Offgrid``, TM1.c, TM2.c, M5.j
 
 The density rules fail because the pair has no fill, and the off-grid pin
-points are the kit's own. The floorplan check now requires the slit. On
-release 2.3's placed design it fails with three slits of 0.000 um.
+points are the kit's own. The layouts with the 0.84 um slit below passed
+the trial's deck in R0 and MY on both outlines, but the first release run
+stopped at sign-off's drc on the released outline:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1465 s
+        fail rule/NW.b1: 780 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (2825.03, 263.58) in porrima, ...
+
+Sign-off runs the kit's well tables with connectivity on the block alone,
+where the two macros' edge wells come out as different nets (the same
+tables find 1,548 more places inside the macros, which sign-off leaves to
+the kit, and found 774 there at release 2.3). The trial's main rule set
+does not run them. The slit is therefore 2.1 um, the least multiple of
+0.42 um over NW.b1's 1.8 um, and the floorplan check requires at least
+1.8 um. On release 2.3's placed design it fails with three slits of
+0.000 um, and on the 0.84 um layout with three of 0.840 um. The three
+layouts below were built with the 0.84 um slit, and the finals with 2.1 um.
 
 Pins
 ----
@@ -174,67 +190,87 @@ from the pin placer) explains its three open results:
 Finals
 ------
 
-Both outlines were then built to the GDS and views with ``make finals``,
-and judged by the own checks and by ``signoff run --only
-slack,electrical`` on each configuration's final:
+With the 0.84 um slit both outlines were built to the GDS and views and
+judged by the own checks and by ``signoff run --only slack,electrical``:
+register skew 0.277 ns (released) and 0.294 ns (compact), clock slew 176
+and 183 ps, sign-off setup +1.213 / +0.287 / +0.382 ns and hold +0.083 /
++0.083 / +0.109 ns for ``porrima``, ``porrima_135`` and
+``porrima_compact``. The release run on that layout then failed sign-off's
+NW.b1 (first section).
+
+With the 2.1 um slit the same scripts gave 0.386 ns (released) and
+0.350 ns (compact), both over the limit. On the released final the south
+strip's registers came 0.25 ns after the rest (mean 2.835 against 2.57 to
+2.60 ns in the other regions), so the builder had balanced the south root
+against a feed far shorter than the one routed down the table gap. The
+feed is now hung again on the trial route, as a macro branch is, from the
+tap and stages that bring the south registers' mean to the others' (taps
+under the south root left out), once after the wires are sized and once
+after the macro branches, whose bank 1 branches load the south side:
 
 .. code-block:: text
 
-   PASS skew: ... largest register skew at the slow corner 0.277 ns (core_clk, func), within 0.350 ns; ... pair-table clock pins at least 0.554 ns ahead of their earliest own capture register at the slow corner (u_table.u_tab_b0_m2.u_macro/A_CLK, core_clk, func)
-   PASS clock_slew: 89595 clock pin slews within the clock-path limits ...; worst clock pin slew 176 ps at u_noise.u_low_gate.u_cell/GCLK (slow, func)
-   PASS skew: ... 0.294 ns (core_clk, func), within 0.350 ns; ... at least 0.595 ns ahead of their earliest own capture register ... (u_table.u_tab_b1_m0.u_macro/A_CLK, core_clk, func)     [compact]
-   PASS clock_slew: 89703 clock pin slews ...; worst clock pin slew 183 ps at clkbuf_0_core_clk/A (slow, func)     [compact]
-   figures: period_ns=8.333 setup_slack_ns=1.2125 hold_slack_ns=0.083218       [porrima]
-   figures: period_ns=7.407 setup_slack_ns=0.28653 hold_slack_ns=0.083218      [porrima_135]
-   figures: period_ns=8.333 setup_slack_ns=0.38223 hold_slack_ns=0.10873       [porrima_compact]
+   CTS south root registers round 1: its registers +0.138 ns from the others
+   CTS south root fed from clknet_1_0_0_core_clk at 0.563 for 0.985, 540 um, 3 stages
+   CTS south root registers round 2: its registers +0.015 ns from the others
 
 .. list-table::
    :header-rows: 1
 
-   * - slow corner unless named
+   * - slow corner (own checks, flow report)
      - released, release 2.3
-     - released, these finals
+     - released, 2.1 um slit
      - compact, release 2.3
-     - compact, these finals
-   * - register skew (own check)
+     - compact, 2.1 um slit
+   * - register skew
      - 0.349 ns
-     - 0.277 ns
+     - 0.245 ns
      - 0.309 ns
-     - 0.294 ns
+     - 0.390 ns
    * - least table lead to its own captures
      - 0.587 ns
-     - 0.554 ns
+     - 0.530 ns
      - 0.617 ns
-     - 0.595 ns
+     - 0.566 ns
    * - worst clock pin slew
      - 172 ps
-     - 176 ps
+     - 179 ps
      - 190 ps
-     - 183 ps
-   * - setup, sign-off, 120 MHz
-     - +1.107 ns
-     - +1.213 ns
-     - +0.942 ns
-     - +0.382 ns
-   * - setup, sign-off, 135 MHz
-     - +0.181 ns
-     - +0.287 ns
-     -
-     -
-   * - hold, fast corner, sign-off
-     - +0.087 ns
-     - +0.083 ns
-     - +0.107 ns
+     - 188 ps
+   * - setup, flow report (135 MHz released, 120 MHz compact)
+     - +0.093 ns
+     - +0.141 ns
+     - +0.785 ns
+     - +0.175 ns
+   * - hold, fast corner, flow report
+     - +0.089 ns
+     - +0.088 ns
      - +0.109 ns
+     - +0.110 ns
 
-The compact outline lost 0.56 ns of setup at 120 MHz. Its worst path runs
-from the LLR word registers to the product registers, which now stand in
-two neighbouring fences, with the logic between them outside both
-(flow report: +0.096 ns, ``u_llr.word_gap[12]`` to
-``u_llr.product_high[33]``). Own checks pass 8 of 8 on both finals, with
-every spare tile served (98 of 110 tiles with free rows released, 70 of
-100 compact).
+The released outline meets every target with 105 ps of skew margin. The
+compact outline misses the skew limit by 40 ps: its south registers came
+out early (mean 2.497 ns) and the band late (2.623 ns, 0.365 ns apart
+within the band), its latest registers behind bank 0's capture gates and
+other gated groups in the band. The feed balance moved the compact
+outline's south root three times after the branches without settling
+(+0.069, +0.050, +0.053 ns), and its skew rose from 0.350 to 0.390 ns. This
+stays open in ``signoff/pending``, with three changes tried on the tree's
+cause: the south root, its feed balanced after sizing, and again after the
+branches.
 
-Not done here: the whole sign-off, the placement trial's deck and the MY
-trials, which the release run and its record cover (runs record *Release
-2.4*).
+The compact outline also lost setup margin (+0.785 to +0.175 ns in the
+flow report at 120 MHz): its worst path runs from the LLR word registers
+to the product registers, which stand in neighbouring fences with the logic
+between them outside both. Its global route ends with 9,350 tracks of
+overflow on 4,169 gcell edges, 111 of them short of tracks (release 2.3:
+4,555 tracks, none short), in the two table gaps: the table's write gate
+is held north on this outline (23 registers north, 22 south after the
+first fence round), so bank 1's write nets cross the rows through the
+gaps. Detailed routing ends with no violation. The released outline's
+global route ends with 4,280 tracks on 1,502 edges, none short.
+
+Own checks on the 2.1 um finals: 8 of 8 on the released outline, 7 of 8
+on the compact one (skew). Not done here: the whole sign-off, the placement
+trial's deck and the MY trials, which the release run and its record cover
+(runs record *Release 2.4*).
