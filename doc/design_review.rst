@@ -792,7 +792,7 @@ below names its failing case.
    * - V1
      - The plan kept the committed LEF byte for byte, but the views write
        each pin's antenna figures from the block's own routing. A new
-       layout changed them on 141 of 196 pins (158 on the compact
+       layout changed them on 140 of 196 pins (158 on the compact
        outline), so sign-off's rebuilt check would fail in every
        configuration and a kept LEF would give the chip's antenna check
        false figures.
@@ -882,3 +882,13 @@ below names its failing case.
      - Sign-off drc on all three configurations in the release 2.4 run;
        the floorplan check fails on a slit of 0.84 um (runs record *Table
        rows apart*).
+   * - V9
+     - Setup repair at detailed placement took one of bank 0's capture
+       registers (``u_table.u_tab_b0_m2.q[6]``) under the table rows after
+       the fences had gone, so that gate spanned the rows again on the
+       released outline.
+     - medium
+     - After the repair, a register taken across the rows goes back beside
+       the nearest register of its group and is legalized there.
+     - The floorplan check in a CI rehearsal failed on it (62 north, 1
+       south); it passes on both outlines with the fix.

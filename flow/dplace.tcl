@@ -39,6 +39,41 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# GATED GROUPS ON ONE SIDE
+# Setup repair took one of bank 0's capture registers under the table rows
+# on one layout, away from the rest of its gate's registers. Such a
+# register goes back beside the nearest register of its group, on the side
+# that holds most of them, and is legalized there.
+set returned 0
+foreach group [spanning_groups] {
+    lassign $group gate north south
+    if {[llength $north] >= [llength $south]} {
+        set keep $north
+        set move $south
+    } else {
+        set keep $south
+        set move $north
+    }
+    foreach inst $move {
+        lassign [$inst getLocation] x y
+        set nearest ""
+        foreach other $keep {
+            lassign [$other getLocation] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $other_x $other_y [$other getName]]
+            }
+        }
+        $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+        puts "DPLACE [$inst getName] of [$gate getName] back beside [lindex $nearest 3]"
+        incr returned
+    }
+}
+if {$returned} {
+    detailed_placement
+}
+puts "DPLACE $returned registers back on their group's side, [llength [spanning_groups]] gated groups left across the table rows"
 check_placement -verbose
 global_connect
 

@@ -270,7 +270,21 @@ first fence round), so bank 1's write nets cross the rows through the
 gaps. Detailed routing ends with no violation. The released outline's
 global route ends with 4,280 tracks on 1,502 edges, none short.
 
+A CI rehearsal of that commit failed the floorplan check on the released
+outline: setup repair at detailed placement, after the fences had gone,
+had taken one of bank 0's capture registers (``u_table.u_tab_b0_m2.q[6]``)
+under the rows, 62 north and 1 south. The detailed placement step now puts
+such a register back beside the nearest register of its group, and the
+released layout was built again with that (the compact one moved no
+register and is unchanged):
+
+.. code-block:: text
+
+   DPLACE u_table.u_tab_b0_m2.q\[6\]$_DFF_P_ of u_table.u_tab_b0_m2.u_capture_gate.u_cell back beside u_table.u_tab_b0_m2.q\[5\]$_DFF_P_
+   DPLACE 1 registers back on their group's side, 0 gated groups left across the table rows
+
 Own checks on the 2.1 um finals: 8 of 8 on the released outline, 7 of 8
-on the compact one (skew). Not done here: the whole sign-off, the placement
+on the compact one (skew). The release record gives the released figures
+after the fix. Not done here: the whole sign-off, the placement
 trial's deck and the MY trials, which the release run and its record cover
 (runs record *Release 2.4*).
