@@ -368,8 +368,8 @@ Placement and routing at the top
   a pin table written from the release 2.3 abstract, and the abstract check
   holds the LEF to it. The LEF is reissued with every layout, because its
   antenna figures come from the block's own routing. From release 2.3 to
-  2.4 they changed on 141 of the 196 pins (158 on the compact outline). The
-  largest ``ANTENNAMAXAREACAR`` is now 164.75 on ``s_axis_tdata[22]``
+  2.4 they changed on 140 of the 196 pins (158 on the compact outline). The
+  largest ``ANTENNAMAXAREACAR`` is now 174.31 on ``s_axis_tdata[14]``
   (225.91 on ``scan_in[4]`` before), and 195.46 on ``s_axis_tdata[5]`` on
   the compact outline (257.26 on ``s_axis_tuser`` before).
 - The abstract carries the antenna figures of every input pin that a gate
@@ -507,11 +507,11 @@ every port delay of that clock.
    * - clock
      - reference register
    * - ``core_clk``
-     - ``u_pilot.amp[0][2]$_DFF_P_/CLK``
+     - ``u_metric.stage[1]$_DFF_PN0_/CLK``
    * - ``fabric_clk``
-     - ``u_ahb.status_copy[5]$_DFF_PN0_/CLK``
+     - ``u_ahb.status_copy[27]$_DFF_PN0_/CLK``
    * - ``tck``
-     - ``u_tap.dr_shift[25]$_DFFE_PN0P_/CLK``
+     - ``u_tap.u_status_sync.second_stage[5]$_DFF_PN0_/CLK``
 
 Each timing abstract gives the latency from the clock pin to the earliest
 and the latest sink of the block (``min_clock_tree_path`` and
@@ -542,76 +542,76 @@ well, on which ``tms`` and ``tdi`` are constrained.
      - register, late (ns)
    * - ``core_clk``
      - slow
-     - 1.573
-     - 2.376
-     - 2.095
-     - 2.431
+     - 1.784
+     - 2.576
+     - 2.255
+     - 2.587
    * - ``core_clk``
      - typ
-     - 1.003
-     - 1.527
-     - 1.330
-     - 1.537
+     - 1.128
+     - 1.631
+     - 1.405
+     - 1.611
    * - ``core_clk``
      - fast
-     - 0.676
-     - 1.044
-     - 0.896
-     - 1.029
+     - 0.760
+     - 1.084
+     - 0.919
+     - 1.050
    * - ``fabric_clk``
      - slow
-     - 1.133
-     - 1.280
-     - 1.178
-     - 1.338
+     - 1.158
+     - 1.307
+     - 1.197
+     - 1.370
    * - ``fabric_clk``
      - typ
-     - 0.706
-     - 0.809
-     - 0.745
-     - 0.845
+     - 0.723
+     - 0.824
+     - 0.755
+     - 0.863
    * - ``fabric_clk``
      - fast
-     - 0.471
-     - 0.541
-     - 0.500
+     - 0.480
+     - 0.550
+     - 0.505
+     - 0.574
+   * - ``tck``
+     - slow
+     - 0.783
+     - 0.831
+     - 0.804
+     - 0.926
+   * - ``tck``
+     - typ
+     - 0.507
+     - 0.540
+     - 0.517
+     - 0.595
+   * - ``tck``
+     - fast
+     - 0.357
+     - 0.381
+     - 0.358
+     - 0.410
+   * - ``tck`` (falling edge)
+     - slow
+     - 0.813
+     - 0.855
+     - 0.820
+     - 0.940
+   * - ``tck`` (falling edge)
+     - typ
+     - 0.535
      - 0.564
-   * - ``tck``
-     - slow
-     - 0.845
-     - 0.893
-     - 0.865
-     - 0.990
-   * - ``tck``
-     - typ
-     - 0.541
-     - 0.577
-     - 0.552
-     - 0.631
-   * - ``tck``
-     - fast
-     - 0.375
-     - 0.402
-     - 0.378
-     - 0.431
-   * - ``tck`` (falling edge)
-     - slow
-     - 0.866
-     - 0.910
-     - 0.872
-     - 0.994
-   * - ``tck`` (falling edge)
-     - typ
-     - 0.563
-     - 0.596
-     - 0.565
-     - 0.643
+     - 0.535
+     - 0.612
    * - ``tck`` (falling edge)
      - fast
-     - 0.387
-     - 0.414
-     - 0.387
-     - 0.439
+     - 0.372
+     - 0.395
+     - 0.369
+     - 0.421
 
 Source: timing abstracts of release 2.4 (earliest, latest) and
 ``make check-timing-abstract`` on the release 2.4 finals (register

@@ -3,9 +3,10 @@ Porrima-JMD release notes
 
 Every release of ``porrima`` is one commit. Its release run, ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone with an empty ``build/``,
-rebuilt the layout and gave SIGNOFF PASS with nothing open at each of its
-grades. The figures of the current release and the open points are in the
-README (*Results*, *Status*).
+rebuilt the layout and ran sign-off, the own checks and, from release 2.3
+on, the hand-off checks. Each section below says what stayed open. The
+figures of the current release and the open points are in the README
+(*Results*, *Status*).
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +16,12 @@ README (*Results*, *Status*).
      - grades
      - rebuilds from
      - runs record
+   * - 2.4
+     - a new layout of both outlines with the table rows 2.1 um apart and
+       the release 2.3 pin geometry
+     - 120 MHz, 135 MHz; compact outline 120 MHz (register skew open)
+     - commit RELEASE_COMMIT
+     - *Release 2.4*
    * - 2.3
      - release 2.2 with the hand-off trials, the integration notes' clock
        figures corrected and the GDS streamed again
@@ -51,6 +58,40 @@ README (*Results*, *Status*).
      - 120 MHz
      - commit c8e78d6
      - *Release 1.0*
+
+Release 2.4
+-----------
+
+Release 2.4 lays out both outlines again from the RTL, netlist and
+constraints of release 2.3, with the two table rows 2.1 um apart, and
+nothing else changes at the ports (runs records *Table rows apart* and
+*Release 2.4*, review rows V1 to V8):
+
+- The kit's deck with density finds nothing in the trial top's merged
+  layout of either outline, in R0 and MY, beyond the kit's own off-grid
+  Metal1 pin points inside the SRAM copies (6,912). Release 2.3's M2.b
+  between the rows is gone, and so is sign-off's NW.b1 along a first
+  0.84 um slit.
+- The die, all 204 pin rectangles, the ten TopMetal1 taps, the strap bands
+  and the obstruction are release 2.3's, from a pin table that the
+  floorplan places the pins from and the abstract check holds the LEF to.
+- The LEF is reissued with new antenna figures on 140 of 196 pins (158 on
+  the compact outline). The largest ``ANTENNAMAXAREACAR`` is 174.31 on
+  ``s_axis_tdata[14]`` (195.46 on ``s_axis_tdata[5]`` compact), against
+  225.91 and 257.26 before.
+- The Liberty views take their early side from sign-off's extraction,
+  which leaves the metal fill out, and their late side from the flow's.
+  The earlier views were up to 0.117 ns optimistic on hold against
+  sign-off's extraction. The constraint views name new reference
+  registers, and the integration notes give their arrivals.
+- The netlists, parasitics and GDS are new. SHA-256: GDS 53ad7e67...51bf
+  (released) and 8a04ba94...ee88 (compact), LEF 59ea7ed6...5345 and
+  676923e9...09af, slow Liberty def85203...81ab and cbb95074...bd07.
+- The clock tree holds every gated group on one side of the rows and
+  gives the sinks under the rows a south root with its feed balanced on
+  the trial route. Register skew is 0.245 ns on the released outline and
+  0.390 ns on the compact one, which misses its 0.35 ns limit (README,
+  *Status*).
 
 Release 2.3
 -----------
