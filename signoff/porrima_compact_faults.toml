@@ -119,14 +119,14 @@ name = "fast_llr_output_arc"
 build = "python3 tests/faults/fast_llr_output_arc.py views/compact/porrima_slow.lib"
 command = "make check-timing-abstract OUTLINE=compact"
 says = "ns more optimistic than flat"
-needs = ["build/compact/final/porrima.odb", "build/compact/final/porrima_slow.spef", "build/compact/final/porrima_typ.spef", "build/compact/final/porrima_fast.spef"]
+needs = ["build/compact/final/porrima.odb", "build/compact/final/porrima_slow.spef", "build/compact/final/porrima_typ.spef", "build/compact/final/porrima_fast.spef", "build/compact/final/porrima_early_slow.spef", "build/compact/final/porrima_early_typ.spef", "build/compact/final/porrima_early_fast.spef"]
 
 [[fault]]
 name = "shifted_notes_latency"
 build = "python3 tests/faults/shift_notes_latency.py doc/integration.rst compact"
 command = "make check-timing-abstract OUTLINE=compact"
 says = "notes figure out of bound"
-needs = ["build/compact/final/porrima.odb", "build/compact/final/porrima_slow.spef", "build/compact/final/porrima_typ.spef", "build/compact/final/porrima_fast.spef"]
+needs = ["build/compact/final/porrima.odb", "build/compact/final/porrima_slow.spef", "build/compact/final/porrima_typ.spef", "build/compact/final/porrima_fast.spef", "build/compact/final/porrima_early_slow.spef", "build/compact/final/porrima_early_typ.spef", "build/compact/final/porrima_early_fast.spef"]
 
 [[fault]]
 name = "trial_strap_out_of_band"

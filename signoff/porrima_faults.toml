@@ -119,14 +119,14 @@ name = "fast_llr_output_arc"
 build = "python3 tests/faults/fast_llr_output_arc.py views/porrima_slow.lib"
 command = "make check-timing-abstract"
 says = "ns more optimistic than flat"
-needs = ["build/final/porrima.odb", "build/final/porrima_slow.spef", "build/final/porrima_typ.spef", "build/final/porrima_fast.spef"]
+needs = ["build/final/porrima.odb", "build/final/porrima_slow.spef", "build/final/porrima_typ.spef", "build/final/porrima_fast.spef", "build/final/porrima_early_slow.spef", "build/final/porrima_early_typ.spef", "build/final/porrima_early_fast.spef"]
 
 [[fault]]
 name = "shifted_notes_latency"
 build = "python3 tests/faults/shift_notes_latency.py"
 command = "make check-timing-abstract"
 says = "notes figure out of bound"
-needs = ["build/final/porrima.odb", "build/final/porrima_slow.spef", "build/final/porrima_typ.spef", "build/final/porrima_fast.spef"]
+needs = ["build/final/porrima.odb", "build/final/porrima_slow.spef", "build/final/porrima_typ.spef", "build/final/porrima_fast.spef", "build/final/porrima_early_slow.spef", "build/final/porrima_early_typ.spef", "build/final/porrima_early_fast.spef"]
 
 [[fault]]
 name = "trial_strap_out_of_band"

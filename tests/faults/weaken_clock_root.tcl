@@ -5,8 +5,9 @@ set clock_port core_clk
 
 # The root buffer of the core clock tree becomes the weakest buffer, which
 # drives the long nets to the first branches with a slow edge. The clock
-# port also starts macro branches, whose buffers drive one load each, so the
-# root is the one buffer on the port with the most loads.
+# port may also start macro branches, whose buffers drive one load each, so
+# the root is the one buffer on the port with the most loads; on a tree
+# whose macro branches all start lower down it drives a single buffer.
 set port [$block findBTerm $clock_port]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     error "FAULT not planted: no port $clock_port with a net"
@@ -22,7 +23,7 @@ foreach iterm [[$port getNet] getITerms] {
     lappend roots [list $loads $inst]
 }
 set roots [lsort -integer -decreasing -index 0 $roots]
-if {[llength $roots] == 0 || [lindex $roots 0 0] < 2 ||
+if {[llength $roots] == 0 || [lindex $roots 0 0] < 1 ||
         ([llength $roots] > 1 && [lindex $roots 0 0] == [lindex $roots 1 0])} {
     error "FAULT not planted: no single root buffer among the [llength $roots] buffers on $clock_port"
 }
