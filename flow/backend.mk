@@ -195,12 +195,12 @@ clock-picture: $(PICTURES)_clock_tree.png
 # SIGN-OFF
 # Both outlines are rebuilt to the GDS and the views, side by side, then
 # every configuration judges its outline's final, each into its own folder,
-# and the own checks follow on each final. The two outlines' sign-off runs
-# go side by side, each outline's configurations one after the other: at
-# release 2.3 the whole run peaked at 11.0 GB, and two side by side had run
-# out of memory on an earlier, larger flow. The hand-off trials of both
-# outlines come last, side by side. All of them always run, and the target
-# fails if any failed. A release is made with SIGNOFF_FLAGS=--release.
+# and the own checks follow on each final. The sign-off runs go one after
+# the other: two side by side held about 35 GB of the machine's 47, and in
+# the release 2.4 run, with other runs beside them, the kernel killed both
+# for memory. The hand-off trials of both outlines come last, side by side.
+# All of them always run, and the target fails if any failed. A release is
+# made with SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 OUTLINES := released compact
 
@@ -214,12 +214,11 @@ signoff:
 	$(MAKE) -j2 --output-sync=target finals
 	status=0; \
 	$(MAKE) -j2 --output-sync=target $(addprefix trial-layout-,$(OUTLINES)) || status=1; \
-	$(MAKE) -j2 --output-sync=target $(addprefix signoff-outline-,$(OUTLINES)) || status=1; \
+	for outline in $(OUTLINES); do \
+	    $(MAKE) signoff-outline OUTLINE=$$outline || status=1; \
+	done; \
 	$(MAKE) -j2 --output-sync=target $(addprefix handoff-,$(OUTLINES)) || status=1; \
 	exit $$status
-
-signoff-outline-%:
-	$(MAKE) --no-print-directory signoff-outline OUTLINE=$*
 
 signoff-outline:
 	status=0; \
