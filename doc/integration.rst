@@ -438,16 +438,14 @@ TopMetal1 strap 4 um wide across the core (positions from the abstract,
      - 482.58, 1314.18, 2221.38, 3052.98, 3960.18
      - 10.71 to 954.90 (the third to 940.03)
 
-The sign-off power at 1.2 V with the full-rate workload is 147.7 mW in
-the 120 MHz grade, of which the twelve macros take 107.7 mW and the clock
-network 7.7 mW, and 166.1 mW in the 135 MHz grade, of which the macros take
-121.2 mW and the clock network 8.6 mW (sign-off, power, on the revision C
-final; release 1.1 took 172.9 and 194.3 mW). Each rail therefore carries
-123.0 mA and 138.3 mA. The share of each tap is the current of the vias
-under it in the sign-off's drop analysis (``make tap-currents``, on the
-first release 2.0 run of the runs record *Release 2.0*, whose final is the
-released one byte for byte). The three middle taps carry more, since the
-table macros lie between them.
+The sign-off power at 1.2 V with the full-rate workload is 147.6 mW in
+the 120 MHz grade, of which the logic takes 39.9 mW, and 166.0 mW in the
+135 MHz grade, of which the logic takes 44.8 mW (sign-off, power, on the
+release 2.4 final; release 1.1 took 172.9 and 194.3 mW). Each rail
+therefore carries 122.9 mA and 138.2 mA. The share of each tap is the
+current of the vias under it in sign-off's drop analysis (``make
+tap-currents`` on the release 2.4 runs of the runs record *Release 2.4*).
+The three middle taps carry more, since the table macros lie between them.
 
 .. list-table::
    :header-rows: 1
@@ -459,32 +457,32 @@ table macros lie between them.
      - 4
      - 5
    * - ``VDD`` current, 120 MHz (mA)
-     - 9.5
-     - 28.2
-     - 29.0
-     - 36.1
-     - 20.2
-   * - ``VSS`` current, 120 MHz (mA)
      - 9.6
-     - 28.0
-     - 29.1
-     - 35.4
-     - 20.8
+     - 28.4
+     - 28.4
+     - 35.0
+     - 21.6
+   * - ``VSS`` current, 120 MHz (mA)
+     - 10.2
+     - 27.8
+     - 28.4
+     - 34.2
+     - 22.4
    * - ``VDD`` current, 135 MHz (mA)
-     - 10.6
-     - 31.8
-     - 32.7
-     - 40.6
-     - 22.7
+     - 10.7
+     - 31.9
+     - 31.9
+     - 39.3
+     - 24.3
    * - ``VSS`` current, 135 MHz (mA)
-     - 10.8
-     - 31.5
-     - 32.7
-     - 39.9
-     - 23.4
+     - 11.4
+     - 31.3
+     - 31.9
+     - 38.4
+     - 25.1
 
-The worst static drop inside the block is 4.27 mV (0.36% of 1.2 V) in the
-120 MHz grade and 4.80 mV (0.40%) in the 135 MHz grade, on ``VDD``, with
+The worst static drop inside the block is 3.78 mV (0.32% of 1.2 V) in the
+120 MHz grade and 4.25 mV (0.35%) in the 135 MHz grade, on ``VDD``, with
 the taps held at the supply (sign-off, ir). The specification's budget of
 1.6% per rail at the sign-off power covers the drop inside the block only,
 from the taps. The top's drop up to the taps comes on top of it.

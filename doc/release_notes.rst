@@ -19,8 +19,9 @@ figures of the current release and the open points are in the README
    * - 2.4
      - a new layout of both outlines with the table rows 2.1 um apart and
        the release 2.3 pin geometry
-     - 120 MHz, 135 MHz; compact outline 120 MHz (register skew open)
-     - commit RELEASE_COMMIT
+     - not signed off: released outline 120 MHz and 135 MHz with every
+       check but faults passing; compact outline open
+     - commit ce5a87b
      - *Release 2.4*
    * - 2.3
      - release 2.2 with the hand-off trials, the integration notes' clock
@@ -84,14 +85,24 @@ nothing else changes at the ports (runs records *Table rows apart* and
   The earlier views were up to 0.117 ns optimistic on hold against
   sign-off's extraction. The constraint views name new reference
   registers, and the integration notes give their arrivals.
-- The netlists, parasitics and GDS are new. SHA-256: GDS 53ad7e67...51bf
-  (released) and 8a04ba94...ee88 (compact), LEF 59ea7ed6...5345 and
-  676923e9...09af, slow Liberty def85203...81ab and cbb95074...bd07.
+- The netlists, parasitics and GDS are new. SHA-256: GDS 71af2f9a...21a2
+  (released) and 8a04ba94...ee88 (compact), LEF f54a82a7...0252 and
+  676923e9...09af, slow Liberty b256d4a3...3a80 and cbb95074...bd07.
 - The clock tree holds every gated group on one side of the rows and
   gives the sinks under the rows a south root with its feed balanced on
-  the trial route. Register skew is 0.245 ns on the released outline and
-  0.390 ns on the compact one, which misses its 0.35 ns limit (README,
-  *Status*).
+  the trial route. Register skew is 0.299 ns on the released outline and
+  0.390 ns on the compact one, which misses its 0.35 ns limit.
+
+The release run from a clean clone of ce5a87b (2 h 0 min) gave no
+SIGNOFF PASS. The released outline's 120 MHz and the compact outline's
+sign-off processes were killed for memory, two runs side by side with
+trial runs beside them. ``porrima_135`` and a run of ``porrima`` by hand
+passed 31 checks each and failed faults, on three faults of our own that
+could not be planted or run on the new layout and views (fixed in
+71ba836, then 26 of 26 in a partial run). The compact outline also fails
+sign-off's data slew limit at six pins and its own skew check. The own
+checks passed 8 of 8 on the released final and the hand-off checks on
+both outlines in R0 (README, *Status*; runs record *Release 2.4*).
 
 Release 2.3
 -----------

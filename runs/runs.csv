@@ -67,3 +67,6 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 29_table_rows_apart,56209,final (120 MHz),1.213,0.0,0.083,,,1044445,56.4,south root: one net crosses the rows; own skew 0.277 ns and clock slew 176 ps; sign-off slack and electrical only
 29_table_rows_apart,56209,final (135 MHz),0.287,0.0,0.083,,,1044445,56.4,the same final
 29_table_rows_apart,56209,final (compact outline at 120 MHz),0.382,0.0,0.109,,,1048059,68.0,own skew 0.294 ns and clock slew 183 ps
+30_release_24,56209,release run (120 MHz),1.181,0.0,0.087,,0,1057300,56.7,make signoff --release from a clean clone at ce5a87b: sign-off killed for memory; run again by hand: SIGNOFF FAIL on faults only (3 faults of our own fixed in 71ba836)
+30_release_24,56209,release run (135 MHz),0.295,0.0,0.087,,0,1057300,56.7,the same run: SIGNOFF FAIL on faults only; own checks 8 of 8 (skew 0.299 ns); hand-off checks pass in R0
+30_release_24,56209,release run (compact outline at 120 MHz),0.407,0.0,0.108,,,,68.1,the same run: sign-off killed for memory after electrical failed (6 pins, 1.03 ns); own skew 0.390 ns; hand-off checks pass in R0; exit 2 after 120 min
