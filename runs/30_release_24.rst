@@ -216,7 +216,9 @@ CI
 
 A rehearsal of ``.ci/run`` in a clean clone of ce5a87b, with ``env -i``
 (the path and an empty ``HOME`` only), passed in 15 min 5 s beside the
-release run's sign-off.
+release run's sign-off, and one of 3b7435f (the records above, the fault
+fixes and the sequential sign-off again) in 11 min 57 s beside two
+placement trials.
 
 Not run
 -------
