@@ -97,6 +97,16 @@ Runs after it
 
 On the same build, in the same clone:
 
+- ``make placement-trial TRIAL_ORIENT=MY`` on both outlines of the working
+  build, whose GDS and views equal the run's, after the run:
+
+  .. code-block:: text
+
+     PASS trial-drc: 597 rules in 38 tables, no marker of the trial or the block, 6912 inside the kit's macros as on their own layouts (wall 33:05.46, largest process 6.0 GB)
+     PASS placement-trial (released, MY): 6 steps
+     PASS trial-drc: 597 rules in 38 tables, no marker of the trial or the block, 6912 inside the kit's macros as on their own layouts (wall 28:25.35, largest process 5.0 GB)
+     PASS placement-trial (compact, MY): 6 steps
+
 - ``signoff run signoff/porrima.toml --release`` in the release clone, by
   hand after the kill, alone beside the release run's later steps: 34 min
   50 s, the same result as ``porrima_135``:
@@ -226,12 +236,9 @@ Not run
 - A release: no configuration has SIGNOFF PASS. The released outline's
   two configurations passed every check but faults in whole runs, and the
   fixed faults in partial runs. The compact outline's whole run was killed.
-- The kit's extra rules on the trial tops and the MY trials of the
-  release layouts: both were started beside the release run and stopped
-  by their process group ids when the machine ran out of memory. On the
-  0.84 um layouts the MY trials passed on both outlines (29 min and
-  25 min, the same 6,912 kit markers); the extra rules were not run on any
-  layout of this release.
+- The kit's extra rules on the trial tops: started beside the release run
+  and stopped by their process group ids when the machine ran out of
+  memory; they were not run on any layout of this release.
 - The kit's well tables, which sign-off runs, were run by us on the final
   GDS of the 0.84 um layout and gave no marker where sign-off gave 2,328
   on its own copy of the layout, so that run is no stand-in.
