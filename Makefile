@@ -155,6 +155,7 @@ ci-flow:
 ci-released:
 	$(MAKE) ci-flow
 	$(MAKE) check-x-after-reset-rtl
+	$(MAKE) check-bist-status
 	$(MAKE) proof-capture-gate
 
 ci-compact:

@@ -39,6 +39,9 @@ check-x-after-reset:
 check-x-after-reset-rtl:
 	@$(CHECK_TOOLS) tclsh checks/x_after_reset.tcl --designs rtl --out $(CHECKS_OUT)/x_after_reset_rtl
 
+check-bist-status:
+	@$(CHECK_TOOLS) tclsh checks/bist_status.tcl --out $(CHECKS_OUT)/bist_status
+
 # LAYOUT
 check-tiles:
 	@$(CHECK_TOOLS) tclsh checks/tiles.tcl --def $(FINAL_DEF) --spare_prefix $(SPARE_PREFIX) --change_list "$(CHANGE_LIST)" \
@@ -104,4 +107,4 @@ eco-fault-edit-%:
 signoff-own-eco:
 	$(call own_checks,eco-)
 
-.PHONY: signoff-own signoff-own-eco $(OWN_CHECKS) check-scan-shift-placed check-x-after-reset-rtl
+.PHONY: signoff-own signoff-own-eco $(OWN_CHECKS) check-scan-shift-placed check-x-after-reset-rtl check-bist-status

@@ -25,8 +25,11 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk] ;# status handshake
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk] ;# gain handshake
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk] ;# gain handshake
-# The BIST start enters the core through a synchronizer, and the BIST status
-# enters the TAP through one.
+# The BIST start enters the core through a synchronizer, and each bit of the
+# BIST status enters the TAP through one of its own. The status bound of one
+# core period is what orders the bits: the BIST controller changes its fail
+# bits only two core edges or more away from a change of done, so every bit
+# has settled before done can change at the TAP.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk] ;# BIST start
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk] ;# BIST start
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck] ;# BIST status

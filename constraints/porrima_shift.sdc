@@ -16,8 +16,8 @@ set fabric_clock core_clk
 source constraints/porrima_common.sdc
 
 # CROSSINGS
-# The BIST start enters the core through a synchronizer, and the BIST status
-# enters the TAP through one.
+# The BIST start enters the core through a synchronizer, and each bit of the
+# BIST status enters the TAP through one of its own.
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk] ;# BIST start
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk] ;# BIST start
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck] ;# BIST status

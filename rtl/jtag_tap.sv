@@ -91,8 +91,11 @@ module jtag_tap (
   end
 
   // BIST STATUS FROM THE CORE
-  // The status bits only change while a run is in progress and are read
-  // after it has ended, so a bus synchronizer is sufficient.
+  // Each bit has a two-flop synchronizer of its own. done and running are
+  // single bits. The BIST controller changes the fail bits only while done
+  // is low and two core edges or more away from a change of done, and the
+  // constraints bound each bit's path by one core period, so every TCK edge
+  // that takes done high takes the run's final fail bits with it.
   logic [13:0] status_tck;
 
   sync_2ff #(

@@ -20,7 +20,7 @@ module mbist (
   input  logic [11:0] q_all1
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     WAIT_IDLE,
     QUIET_BEFORE,
@@ -28,7 +28,9 @@ module mbist (
     LAST_OP,
     MEMORY_OFF,
     QUIET_AFTER,
-    CLEAR
+    CLEAR,
+    FAIL_SETTLE,
+    REPORT
   } bist_state_t;
 
   bist_state_t state;
@@ -109,6 +111,16 @@ module mbist (
 
   // The enable of the macros changes only between two edges at which
   // neither port accesses them, as the macro datasheet requires.
+  //
+  // STATUS ORDER
+  // done, running and fail enter the TCK domain through one synchronizer
+  // flop pair each, and the constraints bound each bit's path by one core
+  // period. The fail bits therefore change only while done is low and at
+  // least two core edges away from any change of done: the last compare
+  // sets them at the edge that enters FAIL_SETTLE and done rises two edges
+  // later, leaving REPORT; at a start done falls and the fail bits clear two
+  // edges later at the earliest, when the march begins. Every TCK edge that
+  // samples done high samples the run's final fail bits.
   always_ff @(posedge controller_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -153,11 +165,20 @@ module mbist (
           bist_clear <= 1'b1;
         end
         CLEAR: begin
-          state <= IDLE;
+          state <= FAIL_SETTLE;
           bist_clear <= 1'b0;
           bist_req <= 1'b0;
+        end
+        FAIL_SETTLE: begin
+          state <= REPORT;
+        end
+        REPORT: begin
+          state <= IDLE;
           running <= 1'b0;
           done <= 1'b1;
+        end
+        default: begin
+          state <= IDLE;
         end
       endcase
     end
@@ -245,7 +266,7 @@ module mbist (
     if (!rst_n) begin
       fail <= '0;
     end else begin
-      fail <= (state == IDLE & start_rise) ? '0 : fail | (mismatch & compare_mask & {12{read_compare}});
+      fail <= (state == QUIET_BEFORE) ? '0 : fail | (mismatch & compare_mask & {12{read_compare}});
     end
   end
 
@@ -260,5 +281,13 @@ module mbist (
       && expect_pipe[1] == expect_pipe[0]
       && expect_pipe[2] == expect_pipe[1]
       && (read_compare ? fail | (mismatch & compare_mask) : fail) == fail);
+
+  // A change of the fail bits and a change of done are two core edges apart
+  // or more (STATUS ORDER).
+  fail_apart_from_done : assert property (@(posedge clk) disable iff (!rst_n)
+    $changed(fail) |-> $stable(done) && $past($stable(done)));
+
+  done_apart_from_fail : assert property (@(posedge clk) disable iff (!rst_n)
+    $changed(done) |-> $stable(fail) && $past($stable(fail)));
 
 endmodule

@@ -53,8 +53,13 @@ reason = "the 16-bit I and Q halves are rounded to 12 bits by adding 8 and dropp
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.gain_ack", "u_ahb.gain_req", "u_ahb.resend", "u_ahb.status_ack", "u_ahb.status_req", "u_mbist.done", "u_mbist.fail", "u_mbist.running", "u_tap.mbist_start"]
-reason = "handshake requests and acknowledges between core and fabric, and the BIST start and results between TAP and core, each through a two-flop synchronizer"
+from = ["u_ahb.gain_ack", "u_ahb.gain_req", "u_ahb.resend", "u_ahb.status_ack", "u_ahb.status_req", "u_mbist.done", "u_mbist.running", "u_tap.mbist_start"]
+reason = "single bits, each through a two-flop synchronizer: handshake requests and acknowledges between core and fabric, the BIST start into the core, and the BIST controller's done and running into the TAP"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.fail"]
+reason = "the twelve BIST fail bits, each through a two-flop synchronizer of its own and read as one word with done: the controller changes them only while done is low and two core edges or more away from a change of done, and the constraints bound each bit's path by one core period, so a TCK edge that takes done high takes the run's final fail bits (RTL assertions fail_apart_from_done and done_apart_from_fail, own check bist_status)"
 
 [[crossing]]
 scheme = "qualified"

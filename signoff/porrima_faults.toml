@@ -170,6 +170,14 @@ command = "make trial-picture"
 says = "no TopVia2 in porrima_trial"
 needs = ["build/trial/trial.def", "build/trial/trial.gds", "build/trial/merge.log", "build/final/porrima.gds"]
 
+# The RTL with done set on the edge of the last compare, as before the
+# BIST status order: the status order check must fail.
+[[fault]]
+name = "early_bist_done"
+build = "patch -p1 -i tests/faults/early_bist_done.patch"
+command = "make check-bist-status"
+says = "changes of fail and done closer than 2 core edges"
+
 # BENCH
 # A patch of the RTL that the bench's own assertions must catch.
 
