@@ -10,8 +10,9 @@ global_placement -timing_driven -density 0.60 -random_seed 1
 # The placer spreads some gated groups (the LLR output buffer entries among
 # them) north and south of the table rows, and their gate then drives a
 # wire round the rows. The registers of each such group go into a fence on
-# the side that holds most of them, at their centre there and sized for 60%
-# density, and the placer runs again from where it stands. Groups whose
+# the side that holds most of them (see the rule for the south side below),
+# at their centre there and sized for 60% density, and the placer runs again
+# from where it stands. Groups whose
 # fences would overlap share one. Moving the registers across without a
 # fence did not hold: the placer pulled a third of them back. The fences go
 # before legalisation, which keeps every other cell out of them.
@@ -96,6 +97,16 @@ proc merge_fences {fences} {
 
 # A group keeps the side chosen for it when it first spans the rows, and
 # the fences are drawn again each round from where the registers stand.
+# Only bank 1's table interface and the LLR output stage, which drives the
+# south pins, may be held south. The strip under the rows is about 50 um
+# tall and reaches the rest of the design only through the table gaps, so
+# any other group held there (the noise divider, 64 registers, in one
+# placement) took its datapath with it and the strip overflowed.
+proc south_allowed {gate} {
+    set name [$gate getName]
+    return [expr {[string match u_table.u_tab_b1_* $name] || [string match u_llr.u_output_gate* $name]}]
+}
+
 set held {}
 for {set round 1} {$round <= 3} {incr round} {
     set groups [spanning_groups]
@@ -105,7 +116,11 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach group $groups {
         lassign $group gate north south
         if {![dict exists $held [$gate getName]]} {
-            dict set held [$gate getName] [expr {[llength $north] >= [llength $south] ? "north" : "south"}]
+            set side [expr {[llength $north] >= [llength $south] ? "north" : "south"}]
+            if {$side eq "south" && ![south_allowed $gate]} {
+                set side north
+            }
+            dict set held [$gate getName] $side
         }
         puts [format "PLACE round %d: %s spans the table rows, %d north and %d south, held %s" $round \
             [$gate getName] [llength $north] [llength $south] [dict get $held [$gate getName]]]
