@@ -800,6 +800,10 @@ builds the block completed at this size from the flow (README, *Status*).
 The chip's ATPG reads ``porrima_scan.txt`` and the final netlist.
 
 Memory BIST is started with instruction MBIST_CTRL (a 0, then a 1), and
-MBIST_STATUS reads done and one fail bit per macro. The function must be
-idle while BIST runs. The TAP's IDCODE manufacturer field is 0 and must be
+MBIST_STATUS reads done and one fail bit per macro. The chip must stop the
+sample stream and let the last segment be read out before it starts BIST,
+because a start with traffic running abandons the segments in the block
+(`Porrima-JMD interface`, *Requests that meet*). A segment whose readout is
+cut reaches the decoder without ``m_axis_tlast``, joined to the first segment
+after BIST. The TAP's IDCODE manufacturer field is 0 and must be
 set at chip level if the chip's boundary-scan chain needs it.

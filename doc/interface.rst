@@ -135,6 +135,8 @@ Sample stream
 AXI4-Stream, one sample per beat. ``s_axis_tready`` is low while the core is
 in reset, during BIST, and while the window busy rule holds a write. It is
 otherwise high, also while framing is unlocked (such samples are dropped).
+After ``core_rst_n`` rises, ``s_axis_tready`` rises at the third ``core_clk``
+edge (two for the reset synchronizer).
 The block accepts up to one sample per cycle.
 
 LLR stream
@@ -188,13 +190,15 @@ unmapped word with the two-cycle ERROR response (see `Revision B`_).
      - STATUS0
      - R
      - 0
-     - 15:0 segments demodulated, 31:16 framing errors (both wrap)
+     - 15:0 segments demodulated, counted when the demodulator reads a
+       segment's last symbol, 31:16 framing errors (both wrap)
    * - 0x024
      - STATUS1
      - R
      - 0
-     - 15:0 noise scale of the last segment, 16 framing locked, 17 BIST
-       active
+     - 15:0 noise scale of the last segment whose demodulation has ended
+       (loaded when its division completes), 16 framing locked, 17 BIST
+       active (MBIST_STATUS running)
    * - 0x028
      - SEED_A
      - R
@@ -207,8 +211,11 @@ unmapped word with the two-cycle ERROR response (see `Revision B`_).
      - the same for carrier B
 
 The status registers (0x020 to 0x02C) are copies that the core refreshes
-through a handshake every few fabric cycles; a read returns the last complete
-copy, never a mix of two.
+through a handshake (`Status refresh`_). A read returns the last complete
+copy, never a mix of two. Consecutive copies are at most 11 ``fabric_clk``
+cycles apart, and the snapshot that a read returns was taken less than 190 ns
+(14.25 ``fabric_clk`` cycles) before the read's data phase ends. These are
+the figures of the 120 MHz grade, and the 135 MHz grade stays within them.
 
 Status refresh
 ~~~~~~~~~~~~~~
@@ -220,6 +227,13 @@ acknowledge at the next ``core_clk`` edge. The acknowledge returns through two
 flops in the fabric domain, and the copy changes at the third ``fabric_clk``
 edge after the core edge of the snapshot. A read returns the new copy when its
 data phase ends after that edge, and the old one otherwise.
+
+These counts assume that each synchronizer takes a change at the first edge
+of its clock after it, which gives a new copy every 8 ``fabric_clk`` cycles in
+either grade. Every crossing path is bounded by one core period (`Porrima-JMD
+physical plan`, *Constraints*), so a synchronizer can also take a change one
+edge later when that first edge follows the change by less than a core period.
+The bounds under `AHB registers`_ allow for this at all four crossings.
 
 A core reset holds the core side idle, and the copy keeps the last snapshot.
 With the reset held for at least eight ``fabric_clk`` cycles the fabric side
@@ -242,6 +256,8 @@ them into the loops at the next segment start.
   are sent) and whenever the core domain leaves reset (the core requests a
   resend).
 - GAIN_STATE bit 0 is low once the core has received the latest values.
+  It reads 1 from the second ``fabric_clk`` edge after ``core_rst_n`` falls
+  until the core has received the gains again.
 
 Transfers at reset
 ~~~~~~~~~~~~~~~~~~
@@ -346,9 +362,17 @@ IEEE 1149.1 TAP with a 4-bit instruction register (capture value 0001).
 Macros 0 to 5 are the window macros (bank 0 macros 0-2, then bank 1), 6 to
 11 the table macros in the same order. The IDCODE manufacturer field is 0.
 
-A BIST run starts when MBIST_CTRL changes from 0 to 1 (Update-DR). The done
-and fail bits are cleared at the start and stay static from the end of the run
-until the next start. SCAN_MODE and MBIST_CTRL are cleared by ``trst_n`` and
+A BIST run starts when MBIST_CTRL changes from 0 to 1 (Update-DR). At the
+start, done falls and running rises on one core edge, and the fail bits clear
+two core edges or more later, when the march begins. At the end, the last fail
+bit is set two core edges before running falls and done rises, again on one
+edge, and the fail bits then stay static until the next start. Each status bit
+reaches TCK through a synchronizer of its own, so one capture of MBIST_STATUS
+at the start or the end of a run can read done and running both high or both
+low, and every capture that reads done = 1 reads the final fail bits of the
+run that ended last. A core reset clears the fourteen bits together, and a
+capture in the same TCK cycle as the reset can read done with some fail bits
+already clear. SCAN_MODE and MBIST_CTRL are cleared by ``trst_n`` and
 by Test-Logic-Reset.
 
 Requests that meet
@@ -370,8 +394,11 @@ Requests that meet
    * - pilot marker at an unexpected position
      - framing error; incomplete windows dropped, complete ones kept
    * - BIST start during readout
-     - the beat in progress completes, the rest of the segment is not sent
-       and has no ``m_axis_tlast``
+     - the last beat sent becomes valid at the latest at the core edge at
+       which the BIST controller takes the start (running rises), one edge
+       before ``s_axis_tready`` falls for the BIST, and completes when it is
+       accepted. The rest of the segment is not sent and has no
+       ``m_axis_tlast``
    * - BIST start while a segment is demodulated
      - the segment is abandoned; its table bank is never read out
    * - core reset during a gain transfer
@@ -395,6 +422,11 @@ Requests that meet
    * - core reset during BIST
      - the run ends with no result (MBIST_STATUS reads 0), ``s_axis_tready``
        rises after the reset and the input restarts unlocked
+   * - BIST start (MBIST_CTRL 0 to 1) while the core domain is in reset
+     - ignored if a ``core_clk`` edge falls between the Update-DR and the
+       release of ``core_rst_n``. No run follows, MBIST_STATUS stays 0, and a
+       run needs MBIST_CTRL set to 0 and then to 1 again. A start without such
+       an edge runs after the reset
    * - TAP reset during BIST
      - the BIST start is cleared; a run in progress completes and its result
        stays readable after the next IR scan to MBIST_STATUS

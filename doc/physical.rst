@@ -340,8 +340,11 @@ cost in register skew (0.657 ns at the slow corner, 0.238 ns at release
   table rows (the eight LLR output buffer entries among 13 such gates) is
   held to the side that holds most of them by a fence for a second
   placement pass, since one gate output cannot reach both sides without a
-  wire round the rows. The floorplan check fails where a gated group
-  spans the rows.
+  wire round the rows. Only bank 1's table interface and the LLR output
+  stage, which drives the south pins, may be held south. The strip under
+  the rows is about 50 um tall and reaches the rest of the design only
+  through the table gaps, and a noise divider group held there overflowed
+  it. The floorplan check fails where a gated group spans the rows.
 - The builder joins its clusters by straight wires, and every tree wire
   that crossed the table rows was routed through a table gap or round the
   rows' ends, far longer than it counted. The sinks under the rows
@@ -474,7 +477,10 @@ so each is bounded by one period of its domain with no hold check. The
 clocks are asynchronous to each other. Each crossing (gains and status
 between core and fabric, BIST start and status between TAP and core) is
 bounded by the faster period, without clock latency and without a hold
-check. No clock groups or full false paths are used.
+check. For the BIST status that bound also orders the bits, since the BIST
+controller keeps every change of its fail bits two core edges or more away
+from a change of done (`Porrima-JMD interface`, *JTAG TAP*). No clock groups
+or full false paths are used.
 
 Timing at placement
 -------------------
