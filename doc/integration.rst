@@ -165,11 +165,11 @@ its own, which its committed SDC names.
    * - clock
      - reference register
    * - ``core_clk``
-     - ``u_tracker_a.q_sin[0]$_DFF_PN0_/CLK``
+     - ``u_tracker_b.search_estimate[1]$_DFF_PN0_/CLK``
    * - ``fabric_clk``
-     - ``u_ahb.send_a[4]$_DFF_P_/CLK``
+     - ``u_ahb.gain_b[0]$_DFF_PN1_/CLK``
    * - ``tck``
-     - ``u_tap.dr_shift[25]$_DFFE_PN0P_/CLK``
+     - ``u_tap.dr_shift[18]$_DFFE_PN0P_/CLK``
 
 The latencies from the compact outline's timing abstracts and the arrivals
 at these registers are given as in *Clocks*.
@@ -185,80 +185,80 @@ at these registers are given as in *Clocks*.
      - register, late (ns)
    * - ``core_clk``
      - slow
-     - 1.458
-     - 2.470
-     - 2.095
-     - 2.400
+     - 1.430
+     - 2.364
+     - 2.037
+     - 2.301
    * - ``core_clk``
      - typ
-     - 0.934
-     - 1.580
-     - 1.324
-     - 1.514
+     - 0.916
+     - 1.486
+     - 1.286
+     - 1.449
    * - ``core_clk``
      - fast
-     - 0.642
-     - 1.070
-     - 0.882
-     - 1.005
+     - 0.628
+     - 0.975
+     - 0.854
+     - 0.960
    * - ``fabric_clk``
      - slow
-     - 1.285
-     - 1.392
-     - 1.266
-     - 1.446
+     - 1.149
+     - 1.289
+     - 1.157
+     - 1.355
    * - ``fabric_clk``
      - typ
-     - 0.815
-     - 0.864
-     - 0.799
-     - 0.910
+     - 0.705
+     - 0.810
+     - 0.715
+     - 0.835
    * - ``fabric_clk``
      - fast
-     - 0.536
-     - 0.583
+     - 0.454
      - 0.535
-     - 0.607
+     - 0.463
+     - 0.537
    * - ``tck``
      - slow
-     - 0.710
-     - 0.735
-     - 0.727
-     - 0.830
+     - 0.714
+     - 0.744
+     - 0.739
+     - 0.837
    * - ``tck``
      - typ
-     - 0.461
-     - 0.478
      - 0.465
-     - 0.531
+     - 0.492
+     - 0.475
+     - 0.537
    * - ``tck``
      - fast
-     - 0.324
-     - 0.336
-     - 0.320
-     - 0.363
+     - 0.328
+     - 0.351
+     - 0.327
+     - 0.368
    * - ``tck`` (falling edge)
      - slow
-     - 0.727
-     - 0.750
      - 0.731
-     - 0.832
+     - 0.761
+     - 0.742
+     - 0.838
    * - ``tck`` (falling edge)
      - typ
-     - 0.479
-     - 0.495
-     - 0.475
-     - 0.539
+     - 0.483
+     - 0.510
+     - 0.484
+     - 0.546
    * - ``tck`` (falling edge)
      - fast
+     - 0.338
+     - 0.361
      - 0.334
-     - 0.346
-     - 0.326
-     - 0.369
+     - 0.375
 
-Source: the compact outline's timing abstracts (earliest, latest) and
-``make check-timing-abstract OUTLINE=compact`` on the release 2.4 finals
-(register columns).
+Source: ``checks/notes_clocks.py``, from the compact outline's release 2.5
+timing abstracts (earliest, latest) and ``make check-timing-abstract
+OUTLINE=compact`` on the release 2.5 finals (register columns).
 
 Views
 -----
@@ -505,11 +505,11 @@ every port delay of that clock.
    * - clock
      - reference register
    * - ``core_clk``
-     - ``u_metric.stage[1]$_DFF_PN0_/CLK``
+     - ``u_table.u_tab_b0_m0.q[23]$_DFF_P_/CLK``
    * - ``fabric_clk``
-     - ``u_ahb.status_copy[27]$_DFF_PN0_/CLK``
+     - ``u_ahb.status_copy[50]$_DFF_PN0_/CLK``
    * - ``tck``
-     - ``u_tap.u_status_sync.second_stage[5]$_DFF_PN0_/CLK``
+     - ``u_tap.dr_shift[12]$_DFFE_PN0P_/CLK``
 
 Each timing abstract gives the latency from the clock pin to the earliest
 and the latest sink of the block (``min_clock_tree_path`` and
@@ -540,80 +540,80 @@ well, on which ``tms`` and ``tdi`` are constrained.
      - register, late (ns)
    * - ``core_clk``
      - slow
-     - 1.784
-     - 2.576
-     - 2.255
-     - 2.587
+     - 1.232
+     - 2.026
+     - 1.786
+     - 2.056
    * - ``core_clk``
      - typ
-     - 1.128
-     - 1.631
-     - 1.405
-     - 1.611
+     - 0.785
+     - 1.283
+     - 1.148
+     - 1.318
    * - ``core_clk``
      - fast
-     - 0.760
-     - 1.084
-     - 0.919
-     - 1.050
+     - 0.536
+     - 0.875
+     - 0.780
+     - 0.893
    * - ``fabric_clk``
      - slow
-     - 1.158
-     - 1.307
-     - 1.197
-     - 1.370
+     - 1.043
+     - 1.163
+     - 1.097
+     - 1.236
    * - ``fabric_clk``
      - typ
-     - 0.723
-     - 0.824
-     - 0.755
-     - 0.863
+     - 0.657
+     - 0.738
+     - 0.697
+     - 0.784
    * - ``fabric_clk``
      - fast
-     - 0.480
-     - 0.550
-     - 0.505
-     - 0.574
+     - 0.446
+     - 0.503
+     - 0.471
+     - 0.529
    * - ``tck``
      - slow
-     - 0.783
-     - 0.831
-     - 0.804
-     - 0.926
+     - 0.759
+     - 0.798
+     - 0.776
+     - 0.892
    * - ``tck``
      - typ
-     - 0.507
-     - 0.540
-     - 0.517
-     - 0.595
+     - 0.496
+     - 0.520
+     - 0.498
+     - 0.572
    * - ``tck``
      - fast
-     - 0.357
-     - 0.381
-     - 0.358
-     - 0.410
-   * - ``tck`` (falling edge)
-     - slow
-     - 0.813
-     - 0.855
-     - 0.820
-     - 0.940
-   * - ``tck`` (falling edge)
-     - typ
-     - 0.535
-     - 0.564
-     - 0.535
-     - 0.612
-   * - ``tck`` (falling edge)
-     - fast
-     - 0.372
+     - 0.351
+     - 0.368
+     - 0.345
      - 0.395
-     - 0.369
-     - 0.421
+   * - ``tck`` (falling edge)
+     - slow
+     - 0.792
+     - 0.827
+     - 0.794
+     - 0.909
+   * - ``tck`` (falling edge)
+     - typ
+     - 0.525
+     - 0.547
+     - 0.518
+     - 0.592
+   * - ``tck`` (falling edge)
+     - fast
+     - 0.366
+     - 0.382
+     - 0.356
+     - 0.406
 
-Source: timing abstracts of release 2.4 (earliest, latest) and
-``make check-timing-abstract`` on the release 2.4 finals (register
-columns).
+Source: ``checks/notes_clocks.py``, from the release 2.5 timing abstracts
+(earliest, latest) and ``make check-timing-abstract`` on the release 2.5
+finals (register columns).
 
 A port budget counts from the arrival at the reference register, which the
 top does not have. The top therefore adds the register's late arrival to
