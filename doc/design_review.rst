@@ -892,3 +892,45 @@ below names its failing case.
        the nearest register of its group and is legalized there.
      - The floorplan check in a CI rehearsal failed on it (62 north, 1
        south); it passes on both outlines with the fix.
+
+Release 2.5: the BIST status order
+----------------------------------
+
+Release 2.5 changes the BIST controller so that MBIST_STATUS can never
+read done with fail bits that are not final, and builds both layouts again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - B1
+     - A table macro that fails only on the last read of March C- (r0 at
+       address 511): the controller set its fail bit, cleared running and
+       set done on one core edge, and the fourteen status bits cross into
+       TCK through synchronizers with no bound between them, so one
+       capture could read done = 1 with that fail bit still 0. At the
+       start, done fell and the fail bits cleared on one edge.
+     - high
+     - done rises two core edges after the last fail update, and the fail
+       bits clear two core edges or more after done falls, when the march
+       begins. The one-period bound on each bit's path then orders them.
+     - ``make check-bist-status`` plants the fault and fails on the RTL
+       before the fix (5 errors); RTL assertions ``fail_apart_from_done``
+       and ``done_apart_from_fail``; fault ``early_bist_done`` in every
+       configuration (runs record *BIST status order*).
+   * - B2
+     - The first layout of the new netlist placed the noise estimator
+       under the table rows, and the majority rule fenced its divider and
+       start groups into the 50 um strip there. The released outline's
+       global route ended 497 gcell edges short, and detailed routing left
+       742 violations.
+     - high
+     - Only bank 1's table interface and the LLR output stage may be held
+       south of the rows.
+     - Global route with no edge short and a clean detailed route on the
+       released outline (runs record *BIST status order*).

@@ -70,3 +70,6 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 30_release_24,56209,release run (120 MHz),1.181,0.0,0.087,,0,1057300,56.7,make signoff --release from a clean clone at ce5a87b: sign-off killed for memory; run again by hand: SIGNOFF FAIL on faults only (3 faults of our own fixed in 71ba836)
 30_release_24,56209,release run (135 MHz),0.295,0.0,0.087,,0,1057300,56.7,the same run: SIGNOFF FAIL on faults only; own checks 8 of 8 (skew 0.299 ns); hand-off checks pass in R0
 30_release_24,56209,release run (compact outline at 120 MHz),0.407,0.0,0.108,,,,68.1,the same run: sign-off killed for memory after electrical failed (6 pins, 1.03 ns); own skew 0.390 ns; hand-off checks pass in R0; exit 2 after 120 min
+31_bist_status_order,56175,detailed route (majority rule),,,,497,742,,,"released outline: global route 497 gcell edges short around the noise divider's fence in the strip under the table rows; 742 violations left, extraction refused the layout"
+31_bist_status_order,56175,final (135 MHz),0.138,0.0,0.087,0,0,,57.0,"south rule; flow's own extraction; own skew 0.241 ns, clock slew 178 ps"
+31_bist_status_order,56175,final (compact outline at 120 MHz),0.640,0.0,0.092,14,0,,68.0,"south rule; flow's own extraction; own skew 0.374 ns (over 0.35), clock slew 192 ps"
