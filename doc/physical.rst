@@ -13,7 +13,7 @@ figures are those of the final of release 1.1 (runs records *Closure at
 
 .. figure:: porrima_placed.png
 
-   Placed layout of release 2.4 after scan stitching and detailed placement (supply layers
+   Placed layout of release 2.5 after scan stitching and detailed placement (supply layers
    hidden).
 
 Outline
@@ -361,17 +361,16 @@ cost in register skew (0.657 ns at the slow corner, 0.238 ns at release
   outputs, and the own skew check fails below 0.45 ns to the earliest of
   them. The window branches aim at 0.5 ns.
 
-On the release 2.4 final the register leaves spread over 0.245 ns at the
-slow corner (own skew check, limit 0.35 ns, 0.349 ns at release 2.3), the
-worst clock pin slew is 179 ps, and every table leads its earliest own
-capture register by at least 0.530 ns (runs record *Table rows apart*). The
-compact outline's final misses the skew limit (0.390 ns, README,
-*Status*).
+On the release 2.5 final the register leaves spread over 0.241 ns at the
+slow corner (own skew check, limit 0.35 ns), the worst clock pin slew is
+178 ps, and every table leads its earliest own capture register by at
+least 0.533 ns (runs record *BIST status order*). The compact outline's
+final misses the skew limit (0.374 ns, README, *Status*).
 
 .. figure:: porrima_clock_tree.png
    :width: 800
 
-   Core clock tree of the release 2.4 final, with the clock gates marked
+   Core clock tree of the release 2.5 final, with the clock gates marked
    (``make clock-picture``).
 
 At placement the modelled lead makes the macro write data look safe for
