@@ -135,8 +135,8 @@ description). What differs for the integrator:
   clear of them and TM2.bR kept as on the released block.
 - The taps are TopMetal1 straps at the positions below. Their currents at
   120 MHz come from sign-off's drop analysis of the compact final
-  (``make tap-currents`` on the whole run of the runs record *Compact
-  outline: sign-off*).
+  (``flow/tap_currents.py`` with the compact LEF on the release 2.5 run of
+  the runs record *Release 2.5*).
 
 .. list-table::
    :header-rows: 1
@@ -146,14 +146,14 @@ description). What differs for the integrator:
      - currents (mA)
    * - ``VDD``
      - 444.78, 1200.78, 2032.38, 2788.38, 3619.98
-     - 9.9, 28.1, 30.0, 31.8, 23.1 (122.9 in all)
+     - 10.0, 28.3, 30.3, 30.8, 24.0 (123.4 in all)
    * - ``VSS``
      - 406.98, 1238.58, 1994.58, 2826.18, 3582.18
-     - 9.9, 28.5, 28.1, 32.7, 23.7 (122.9 in all)
+     - 10.0, 28.7, 28.5, 31.6, 24.7 (123.4 in all)
 
-The sign-off power at 1.2 V with the full-rate workload is 147.6 mW, of
-which the logic takes 39.8 mW. The worst static drop inside the block is
-4.06 mV (0.34%) on ``VDD`` and 5.86 mV (0.49%) on ``VSS``, with the taps
+The sign-off power at 1.2 V with the full-rate workload is 148.2 mW, of
+which the logic takes 40.4 mW. The worst static drop inside the block is
+4.04 mV (0.34%) on ``VDD`` and 3.35 mV (0.28%) on ``VSS``, with the taps
 held at the supply.
 
 The compact outline counts its port budgets from reference registers of
@@ -367,11 +367,11 @@ Placement and routing at the top
   are those of release 2.3 and stay so: the floorplan places every pin from
   a pin table written from the release 2.3 abstract, and the abstract check
   holds the LEF to it. The LEF is reissued with every layout, because its
-  antenna figures come from the block's own routing. From release 2.3 to
-  2.4 they changed on 140 of the 196 pins (158 on the compact outline). The
-  largest ``ANTENNAMAXAREACAR`` is now 174.31 on ``s_axis_tdata[14]``
-  (225.91 on ``scan_in[4]`` before), and 195.46 on ``s_axis_tdata[5]`` on
-  the compact outline (257.26 on ``s_axis_tuser`` before).
+  antenna figures come from the block's own routing. From release 2.4 to
+  2.5 they changed on 140 of the 196 pins (132 on the compact outline). The
+  largest ``ANTENNAMAXAREACAR`` is now 195.92 on ``m_axis_tready``
+  (174.31 on ``s_axis_tdata[14]`` before), and 642.88 on ``s_axis_tuser``
+  on the compact outline (195.46 on ``s_axis_tdata[5]`` before).
 - The abstract carries the antenna figures of every input pin that a gate
   inside the block reads. The 32 inputs that nothing reads (``ahb_haddr[1:0]``,
   ``ahb_hsize``, ``ahb_htrans[0]``, ``ahb_hwdata[31:12]`` and
@@ -438,13 +438,13 @@ TopMetal1 strap 4 um wide across the core (positions from the abstract,
      - 482.58, 1314.18, 2221.38, 3052.98, 3960.18
      - 10.71 to 954.90 (the third to 940.03)
 
-The sign-off power at 1.2 V with the full-rate workload is 147.6 mW in
-the 120 MHz grade, of which the logic takes 39.9 mW, and 166.0 mW in the
-135 MHz grade, of which the logic takes 44.8 mW (sign-off, power, on the
-release 2.4 final; release 1.1 took 172.9 and 194.3 mW). Each rail
-therefore carries 122.9 mA and 138.2 mA. The share of each tap is the
+The sign-off power at 1.2 V with the full-rate workload is 147.8 mW in
+the 120 MHz grade, of which the logic takes 40.1 mW, and 166.2 mW in the
+135 MHz grade, of which the logic takes 45.0 mW (sign-off, power, on the
+release 2.5 final; release 1.1 took 172.9 and 194.3 mW). Each rail
+therefore carries 123.1 mA and 138.4 mA. The share of each tap is the
 current of the vias under it in sign-off's drop analysis (``make
-tap-currents`` on the release 2.4 runs of the runs record *Release 2.4*).
+tap-currents`` on the release 2.5 runs of the runs record *Release 2.5*).
 The three middle taps carry more, since the table macros lie between them.
 
 .. list-table::
@@ -457,32 +457,32 @@ The three middle taps carry more, since the table macros lie between them.
      - 4
      - 5
    * - ``VDD`` current, 120 MHz (mA)
-     - 9.6
-     - 28.4
-     - 28.4
-     - 35.0
-     - 21.6
+     - 9.8
+     - 28.3
+     - 28.6
+     - 34.1
+     - 22.3
    * - ``VSS`` current, 120 MHz (mA)
-     - 10.2
-     - 27.8
-     - 28.4
-     - 34.2
-     - 22.4
+     - 10.1
+     - 27.9
+     - 28.7
+     - 33.3
+     - 23.0
    * - ``VDD`` current, 135 MHz (mA)
-     - 10.7
+     - 11.0
      - 31.9
-     - 31.9
-     - 39.3
-     - 24.3
+     - 32.2
+     - 38.3
+     - 25.0
    * - ``VSS`` current, 135 MHz (mA)
      - 11.4
-     - 31.3
-     - 31.9
-     - 38.4
-     - 25.1
+     - 31.4
+     - 32.3
+     - 37.5
+     - 25.8
 
-The worst static drop inside the block is 3.78 mV (0.32% of 1.2 V) in the
-120 MHz grade and 4.25 mV (0.35%) in the 135 MHz grade, on ``VDD``, with
+The worst static drop inside the block is 3.79 mV (0.32% of 1.2 V) in the
+120 MHz grade and 4.26 mV (0.36%) in the 135 MHz grade, on ``VDD``, with
 the taps held at the supply (sign-off, ir). The specification's budget of
 1.6% per rail at the sign-off power covers the drop inside the block only,
 from the taps. The top's drop up to the taps comes on top of it.
