@@ -16,6 +16,12 @@ figures of the current release and the open points are in the README
      - grades
      - rebuilds from
      - runs record
+   * - 2.5
+     - release 2.4 with the BIST status bits ordered, and a new layout of
+       both outlines
+     - 120 MHz, 135 MHz; compact outline open
+     - commit 9d9146d
+     - *Release 2.5*
    * - 2.4
      - a new layout of both outlines with the table rows 2.1 um apart and
        the release 2.3 pin geometry
@@ -59,6 +65,43 @@ figures of the current release and the open points are in the README
      - 120 MHz
      - commit c8e78d6
      - *Release 1.0*
+
+Release 2.5
+-----------
+
+Release 2.5 changes the BIST controller and lays out both outlines again
+from the new netlist (runs records *BIST status order* and *Release 2.5*,
+review rows B1 and B2):
+
+- MBIST_STATUS never reads done with fail bits that are not final. done
+  rises two core edges after the last fail update, and the fail bits clear
+  two core edges or more after done falls, when the march begins, so the
+  one-period bound on each status bit's path orders them at the TAP. done
+  rises two core cycles later than before, and ``s_axis_tready`` stays low
+  for 5,127 core cycles as before (interface, *JTAG TAP*).
+- The interface, specification and integration notes close twelve points
+  that they had left open, and the integration notes say once that BIST
+  with traffic running abandons the segments in the block.
+- Placement holds only bank 1's table interface and the LLR output stage
+  south of the table rows, after the first layout of the new netlist put
+  the noise divider into the strip there and overflowed it.
+- Every view is new: netlists, parasitics, GDS, LEF (antenna figures), the
+  Liberty views and the SDC views with new reference registers, whose
+  arrivals the integration notes give. The pins, taps, strap bands and
+  obstruction are release 2.3's. SHA-256: GDS 8dc23050...43bd (released) and
+  1c7c89df...0ce7 (compact), LEF c102df61...9b0e and b87bc78c...76fa, slow Liberty
+  0b257892...81aa and 291da97b...029a.
+- Register skew is 0.241 ns on the released outline and 0.374 ns on the
+  compact one, which misses its 0.35 ns limit. The compact outline's data
+  slew now passes sign-off's electrical check.
+
+The release run from a clean clone of 9d9146d (2 h 32 min) gave SIGNOFF
+PASS for ``porrima`` and ``porrima_135`` with the release bars, 32 checks
+each. ``porrima_compact`` passed 31 checks and failed faults, whose three
+skew faults cannot be judged while the compact final fails the own skew
+check. The own checks passed 8 of 8 on the released final and 7 of 8 on
+the compact one, and the hand-off checks passed on both outlines in R0
+(README, *Status*; runs record *Release 2.5*).
 
 Release 2.4
 -----------

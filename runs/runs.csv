@@ -73,3 +73,6 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 31_bist_status_order,56175,detailed route (majority rule),,,,497,742,,,"released outline: global route 497 gcell edges short around the noise divider's fence in the strip under the table rows; 742 violations left, extraction refused the layout"
 31_bist_status_order,56175,final (135 MHz),0.138,0.0,0.087,0,0,,57.0,"south rule; flow's own extraction; own skew 0.241 ns, clock slew 178 ps"
 31_bist_status_order,56175,final (compact outline at 120 MHz),0.640,0.0,0.092,14,0,,68.0,"south rule; flow's own extraction; own skew 0.374 ns (over 0.35), clock slew 192 ps"
+32_release_25,56175,release run (120 MHz),1.197,0.0,0.084,0,0,1069750,57.0,make signoff --release from a clean clone at 9d9146d: SIGNOFF PASS (32 checks); own checks 8 of 8 (skew 0.241 ns); hand-off checks pass in R0
+32_release_25,56175,release run (135 MHz),0.271,0.0,0.084,0,0,1069750,57.0,the same run: SIGNOFF PASS (32 checks)
+32_release_25,56175,release run (compact outline at 120 MHz),0.923,0.0,0.091,14,0,1048320,68.0,the same run: SIGNOFF FAIL on faults only (three skew faults not judged while the final fails own skew 0.374 ns); electrical passes; hand-off checks pass in R0; exit 2 after 152 min
