@@ -129,7 +129,8 @@ Runs beside it
      PASS placement-trial (compact, MY): 6 steps
 
 - CI rehearsal (``.ci/run`` with ``env -i``, the path and an empty
-  ``HOME``) of 8e570b6 in a clone: passed in 684 s. A first try in a clone
+  ``HOME``) of 8e570b6 in a clone: passed in 684 s. A rehearsal of 70c9a46,
+  which records this run, passed in 780 s. A first try in a clone
   without the locked limits beside it failed, because sign-off's lock
   check then judges nothing in the compact outline's RTL run.
 - The kit's extra rules were not run: sign-off leaves them out of a
