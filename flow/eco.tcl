@@ -72,8 +72,106 @@ proc repair_round {label commands} {
     extract_corners $::spef
 }
 
-# FUNCTIONAL MODE
+# REGISTER SKEW
+# The skew check judges the spread of the core clock's register arrivals at
+# the slow corner, each the earlier of the rising and falling arrival at the
+# clock pin, against 0.35 ns, and the block aims at 0.30 ns. This session
+# reads the routed wires at sign-off's capacitance scale, where the spread
+# comes out wider than in the skew check, whose extraction has no such
+# scale. Where the spread here is over 0.32 ns, the registers that arrive
+# more than 0.32 ns before the latest are held back: on each clock net that
+# drives some of them, a buffer is put in front of those registers, and its
+# delay moves them up. The buffer is as strong as the net's driver where
+# that is a buffer, since it drives the same loads over about the same wire,
+# and at least an sg13g2_buf_4. Each round measures again on the routed
+# result, since the loads left behind on a trimmed net arrive a little
+# earlier. The latest registers stay as they are, and the macro clock pins,
+# which must lead the earliest register, lead by more.
+set skew_target 0.32
+set skew_buffer sg13g2_buf_4
+
+proc core_register_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+        if {"core_clk" ni $clocks} {
+            continue
+        }
+        dict set arrivals [get_full_name $pin] [expr {min([get_property $pin arrival_max_rise], \
+            [get_property $pin arrival_max_fall])}]
+    }
+    if {[dict size $arrivals] == 0} {
+        error "no core_clk register clock pin found"
+    }
+    return $arrivals
+}
+
+proc report_register_spread {label arrivals} {
+    set values [dict values $arrivals]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "ECO skew %s: %d registers %.3f to %.3f ns, spread %.3f ns" $label [llength $values] \
+        $low $high [expr {$high - $low}]]
+    list $low $high
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc trim_early_registers {} {
+    set arrivals [core_register_arrivals]
+    set high [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set floor [expr {$high - $::skew_target}]
+    set early {}
+    dict for {pin arrival} $arrivals {
+        if {$arrival < $floor} {
+            dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+        }
+    }
+    set count 0
+    dict for {net pins} $early {
+        set master $::skew_buffer
+        set driver [net_driver [$::block findNet $net]]
+        if {$driver ne "" && [regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] -> strength] &&
+                $strength > 4} {
+            set master [[$driver getMaster] getName]
+        }
+        set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $pins] \
+            -buffer_name skew_trim -net_name skew_trim]
+        set inst [$::block findInst [get_full_name $buffer]]
+        [[$inst findITerm X] getNet] setSigType CLOCK
+        incr count [llength $pins]
+        puts [format "ECO skew: %s drives %d registers from %.3f ns through %s (%s)" $net [llength $pins] \
+            [tcl::mathfunc::min {*}[lmap pin $pins {dict get $arrivals $pin}]] [$inst getName] $master]
+    }
+    puts [format "ECO skew: %d buffers before %d registers under %.3f ns" [dict size $early] $count $floor]
+}
+
 extract_corners $spef
+for {set round 1} {$round <= 3} {incr round} {
+    lassign [report_register_spread "round $round" [core_register_arrivals]] low high
+    if {$high - $low <= $skew_target} {
+        puts "ECO skew: the register spread is within [format %.2f $skew_target] ns"
+        break
+    }
+    if {$round == 3} {
+        puts [format "ECO skew: the register spread is still %.3f ns after two rounds" [expr {$high - $low}]]
+        break
+    }
+    repair_round "skew round $round" trim_early_registers
+    report_corners skew.eco
+}
+
+# FUNCTIONAL MODE
 report_corners filled
 set failures [failing_checks]
 incr failures [limit_faults $build/eco_limits.rpt]
