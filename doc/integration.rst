@@ -165,9 +165,9 @@ its own, which its committed SDC names.
    * - clock
      - reference register
    * - ``core_clk``
-     - ``u_tracker_b.search_estimate[1]$_DFF_PN0_/CLK``
+     - ``u_sample_in.ahead_one[11]$_DFFE_PP_/CLK``
    * - ``fabric_clk``
-     - ``u_ahb.gain_b[0]$_DFF_PN1_/CLK``
+     - ``u_ahb.status_copy[53]$_DFF_PN0_/CLK``
    * - ``tck``
      - ``u_tap.dr_shift[18]$_DFFE_PN0P_/CLK``
 
@@ -185,40 +185,40 @@ at these registers are given as in *Clocks*.
      - register, late (ns)
    * - ``core_clk``
      - slow
-     - 1.430
-     - 2.364
-     - 2.037
-     - 2.301
+     - 1.433
+     - 2.368
+     - 2.053
+     - 2.323
    * - ``core_clk``
      - typ
-     - 0.916
-     - 1.486
-     - 1.286
+     - 0.918
+     - 1.488
+     - 1.283
      - 1.449
    * - ``core_clk``
      - fast
-     - 0.628
-     - 0.975
-     - 0.854
-     - 0.960
+     - 0.629
+     - 0.976
+     - 0.847
+     - 0.954
    * - ``fabric_clk``
      - slow
-     - 1.149
-     - 1.289
-     - 1.157
-     - 1.355
+     - 1.150
+     - 1.290
+     - 1.167
+     - 1.354
    * - ``fabric_clk``
      - typ
      - 0.705
      - 0.810
-     - 0.715
-     - 0.835
+     - 0.733
+     - 0.847
    * - ``fabric_clk``
      - fast
      - 0.454
-     - 0.535
-     - 0.463
-     - 0.537
+     - 0.536
+     - 0.483
+     - 0.555
    * - ``tck``
      - slow
      - 0.714
@@ -256,9 +256,9 @@ at these registers are given as in *Clocks*.
      - 0.334
      - 0.375
 
-Source: ``checks/notes_clocks.py``, from the compact outline's release 2.5
+Source: ``checks/notes_clocks.py``, from the compact outline's release 2.6
 timing abstracts (earliest, latest) and ``make check-timing-abstract
-OUTLINE=compact`` on the release 2.5 finals (register columns).
+OUTLINE=compact`` on the release 2.6 compact final (register columns).
 
 Views
 -----
@@ -367,11 +367,11 @@ Placement and routing at the top
   are those of release 2.3 and stay so: the floorplan places every pin from
   a pin table written from the release 2.3 abstract, and the abstract check
   holds the LEF to it. The LEF is reissued with every layout, because its
-  antenna figures come from the block's own routing. From release 2.4 to
-  2.5 they changed on 140 of the 196 pins (132 on the compact outline). The
-  largest ``ANTENNAMAXAREACAR`` is now 195.92 on ``m_axis_tready``
-  (174.31 on ``s_axis_tdata[14]`` before), and 642.88 on ``s_axis_tuser``
-  on the compact outline (195.46 on ``s_axis_tdata[5]`` before).
+  antenna figures come from the block's own routing. The largest
+  ``ANTENNAMAXAREACAR`` is 195.92 on ``m_axis_tready`` on the released
+  outline and 642.88 on ``s_axis_tuser`` on the compact outline. The
+  compact LEF of release 2.6 differs from that of release 2.5 in the
+  antenna figures of 9 pins.
 - The abstract carries the antenna figures of every input pin that a gate
   inside the block reads. The 32 inputs that nothing reads (``ahb_haddr[1:0]``,
   ``ahb_hsize``, ``ahb_htrans[0]``, ``ahb_hwdata[31:12]`` and

@@ -47,21 +47,21 @@ porrima_135_eco1,synth_cells,62223
 porrima_135_eco1,timed_endpoints,65214
 porrima_135_eco1,wire_length_um,4.61397e+06
 porrima_compact,bench_symbol_cycles,4
-porrima_compact,cell_area_um2,1.04832e+06
+porrima_compact,cell_area_um2,1.05085e+06
 porrima_compact,core_area_um2,3.4909e+06
 porrima_compact,die_area_um2,3.59964e+06
 porrima_compact,die_aspect,4.48517
 porrima_compact,excepted_endpoints,8886
 porrima_compact,exceptions,21
 porrima_compact,hold_slack_ns,0.091266
-porrima_compact,logic_power_mw,40.4386
+porrima_compact,logic_power_mw,40.948
 porrima_compact,max_delays_ns,111.666
 porrima_compact,period_ns,8.333
-porrima_compact,power_mw,148.171
-porrima_compact,setup_slack_ns,0.923498
+porrima_compact,power_mw,148.68
+porrima_compact,setup_slack_ns,0.925971
 porrima_compact,synth_cells,56175
 porrima_compact,timed_endpoints,65580
-porrima_compact,wire_length_um,4.70133e+06
+porrima_compact,wire_length_um,4.7029e+06
 porrima_eco1,bench_symbol_cycles,4
 porrima_eco1,cell_area_um2,1.08835e+06
 porrima_eco1,core_area_um2,4.20116e+06
