@@ -830,10 +830,10 @@ below names its failing case.
        crosses the rows. No slit blockage is drawn.
      - Runs record *Table rows apart* (skew by region and tree level on
        the global route, crossing counts). With the south root's feed
-       balanced on the trial route the released final has 0.245 ns and
-       179 ps. The compact final has 0.390 ns and misses the limit, its
-       late registers in the band behind bank 0's capture gates
-       (``signoff/pending``).
+       balanced on the trial route the released final has 0.241 ns and
+       178 ps. On the compact outline the tree alone left 0.374 ns, and the
+       ECO stage's trim of the early registers (row S1) brings it to
+       0.290 ns.
    * - V4
      - The trial's deck ran in R0 only in the hand-off checks, and never on
        the compact outline's MY layout.
@@ -934,3 +934,38 @@ read done with fail bits that are not final, and builds both layouts again.
        south of the rows.
      - Global route with no edge short and a clean detailed route on the
        released outline (runs record *BIST status order*).
+
+Release 2.6: compact register skew
+----------------------------------
+
+Release 2.6 closes the compact outline's register skew. The released
+outline's layout is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - The compact outline's routed tree spread its register arrivals over
+       0.374 ns at the slow corner in the own skew check, against
+       0.35 ns: the earliest behind the first tracker's gain gate, in the
+       south strip and at bank 1's table interface, the latest behind the
+       candidate scale gate, whose 94 registers lie over 1.1 mm, and bank
+       0's capture gates. With the clean final failing the skew check,
+       sign-off's faults check could not judge the three skew faults.
+     - high
+     - The ECO stage measures the routed spread at sign-off's capacitance
+       scale and, over 0.32 ns, puts a buffer in front of the registers
+       that arrive more than 0.32 ns before the latest, on each clock net
+       that drives them, as strong as the net's driver; up to two rounds.
+     - Own skew check 0.290 ns and clock slew 192 ps on the compact final;
+       a first trim with ``sg13g2_buf_4`` on every net broke the clock
+       slew limit at 206 ps on a south leaf net 580 um long. Faults check
+       of the release 2.6 run on all three skew faults; the released
+       outline's GDS rebuilt byte for byte (runs record *Compact register
+       skew*).

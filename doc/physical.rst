@@ -360,12 +360,23 @@ cost in register skew (0.657 ns at the slow corner, 0.238 ns at release
   0.58 ns ahead of its own capture registers, found from the macro's data
   outputs, and the own skew check fails below 0.45 ns to the earliest of
   them. The window branches aim at 0.5 ns.
+- The ECO stage measures the routed tree once more, at sign-off's
+  capacitance scale, before its timing repair. Where the register spread
+  there is over 0.32 ns, each clock net that drives registers more than
+  0.32 ns before the latest gets a buffer in front of those registers, as
+  strong as the net's driver, and the spread is measured again on the
+  routed result, for up to two rounds. The released outline reads 0.289 ns
+  there and is not touched. On the compact outline 175 buffers hold back
+  1,155 registers (469 of them in the metric unit, 143 in the pilot
+  tracker, 130 in the search), from 0.425 to 0.320 ns in that session
+  (runs record *Compact register skew*).
 
-On the release 2.5 final the register leaves spread over 0.241 ns at the
-slow corner (own skew check, limit 0.35 ns), the worst clock pin slew is
-178 ps, and every table leads its earliest own capture register by at
-least 0.533 ns (runs record *BIST status order*). The compact outline's
-final misses the skew limit (0.374 ns, README, *Status*).
+On the release 2.6 finals the register leaves spread over 0.241 ns
+(released) and 0.290 ns (compact) at the slow corner (own skew check,
+limit 0.35 ns, aim 0.30 ns), the worst clock pin slew is 178 and 192 ps,
+and every table leads its earliest own capture register by at least
+0.533 and 0.571 ns (runs records *BIST status order* and *Compact register
+skew*).
 
 .. figure:: porrima_clock_tree.png
    :width: 800
