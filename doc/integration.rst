@@ -135,8 +135,8 @@ description). What differs for the integrator:
   clear of them and TM2.bR kept as on the released block.
 - The taps are TopMetal1 straps at the positions below. Their currents at
   120 MHz come from sign-off's drop analysis of the compact final
-  (``flow/tap_currents.py`` with the compact LEF on the release 2.5 run of
-  the runs record *Release 2.5*).
+  (``flow/tap_currents.py`` with the compact LEF on the release 2.6 run of
+  the runs record *Release 2.6*).
 
 .. list-table::
    :header-rows: 1
@@ -146,14 +146,14 @@ description). What differs for the integrator:
      - currents (mA)
    * - ``VDD``
      - 444.78, 1200.78, 2032.38, 2788.38, 3619.98
-     - 10.0, 28.3, 30.3, 30.8, 24.0 (123.4 in all)
+     - 10.0, 28.3, 30.4, 30.9, 24.3 (123.9 in all)
    * - ``VSS``
      - 406.98, 1238.58, 1994.58, 2826.18, 3582.18
-     - 10.0, 28.7, 28.5, 31.6, 24.7 (123.4 in all)
+     - 10.0, 28.7, 28.5, 31.7, 25.0 (123.9 in all)
 
-The sign-off power at 1.2 V with the full-rate workload is 148.2 mW, of
-which the logic takes 40.4 mW. The worst static drop inside the block is
-4.04 mV (0.34%) on ``VDD`` and 3.35 mV (0.28%) on ``VSS``, with the taps
+The sign-off power at 1.2 V with the full-rate workload is 148.7 mW, of
+which the logic takes 40.9 mW. The worst static drop inside the block is
+4.06 mV (0.34%) on ``VDD`` and 3.39 mV (0.28%) on ``VSS``, with the taps
 held at the supply.
 
 The compact outline counts its port budgets from reference registers of

@@ -16,6 +16,12 @@ figures of the current release and the open points are in the README
      - grades
      - rebuilds from
      - runs record
+   * - 2.6
+     - release 2.5 with the compact outline's early registers held back
+       in the ECO stage; the released layout unchanged
+     - 120 MHz, 135 MHz; compact outline 120 MHz
+     - commit 199d7b1
+     - *Release 2.6*
    * - 2.5
      - release 2.4 with the BIST status bits ordered, and a new layout of
        both outlines
@@ -65,6 +71,33 @@ figures of the current release and the open points are in the README
      - 120 MHz
      - commit c8e78d6
      - *Release 1.0*
+
+Release 2.6
+-----------
+
+Release 2.6 closes the compact outline's register skew (runs records
+*Compact register skew* and *Release 2.6*, review row S1):
+
+- The ECO stage measures the routed register spread at sign-off's
+  capacitance scale and, where it is over 0.32 ns, puts a buffer in front
+  of the registers that arrive more than 0.32 ns before the latest, on each
+  clock net that drives them. On the compact outline 175 buffers hold back
+  1,155 registers; the own skew check reads 0.290 ns (0.374 ns at release
+  2.5), the clock slew 192 ps and the least table lead 0.571 ns.
+- The released outline's spread is within 0.32 ns there, and its layout,
+  GDS and views are release 2.5's byte for byte (GDS 8dc23050...43bd).
+- The compact views are new: GDS 672fdcf2...dbdc, LEF 65605bf8...2214 (antenna
+  figures of 9 pins), slow Liberty de0db8de...728d, and SDC views with new
+  reference registers, whose arrivals the integration notes give. The
+  compact logic power is 40.9 mW (40.4 mW at release 2.5).
+- ``signoff/pending`` is gone: nothing is pending.
+
+The release run from a clean clone of 199d7b1 (3 h 20 min) gave SIGNOFF
+PASS for ``porrima``, ``porrima_135`` and ``porrima_compact`` with the
+release bars, 32 checks each, the compact outline's faults check judging
+its three skew faults. The own checks passed 8 of 8 on both finals, and
+the hand-off checks passed on both outlines in R0 (README, *Status*; runs
+record *Release 2.6*).
 
 Release 2.5
 -----------

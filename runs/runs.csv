@@ -77,3 +77,6 @@ run,netlist_cells,stage,core_wns_ns,core_tns_ns,hold_wns_ns,overflow,drc,cell_ar
 32_release_25,56175,release run (135 MHz),0.271,0.0,0.084,0,0,1069750,57.0,the same run: SIGNOFF PASS (32 checks)
 32_release_25,56175,release run (compact outline at 120 MHz),0.923,0.0,0.091,14,0,1048320,68.0,the same run: SIGNOFF FAIL on faults only (three skew faults not judged while the final fails own skew 0.374 ns); electrical passes; hand-off checks pass in R0; exit 2 after 152 min
 33_compact_skew,56175,final (compact outline at 120 MHz),0.638,0.0,0.092,14,0,,68.1,"skew trim in the ECO stage, 175 buffers; flow's own extraction; own skew 0.290 ns, clock slew 192 ps"
+34_release_26,56175,release run (120 MHz),1.197,0.0,0.084,0,0,1069750,57.0,make signoff --release from a clean clone at 199d7b1: SIGNOFF PASS (32 checks); own checks 8 of 8 (skew 0.241 ns); hand-off checks pass in R0; released GDS as release 2.5
+34_release_26,56175,release run (135 MHz),0.271,0.0,0.084,0,0,1069750,57.0,the same run: SIGNOFF PASS (32 checks)
+34_release_26,56175,release run (compact outline at 120 MHz),0.926,0.0,0.091,14,0,1050850,68.1,the same run: SIGNOFF PASS (32 checks; faults 27 of 27); own checks 8 of 8 (skew 0.290 ns); hand-off checks pass in R0; exit 0 after 200 min
