@@ -112,7 +112,8 @@ Runs beside it
 
 - CI rehearsal (``.ci/run`` with ``env -i``, the path and an empty
   ``HOME``) of 2512832 in a clone, beside the release run: passed in
-  1,050 s.
+  1,050 s. A rehearsal of 15ef817, which records this run, passed in
+  1,053 s on its own.
 - The kit's extra rules were not run: sign-off leaves them out of a
   release of over 10,000 cells, and no trial ran them.
 - Sign-off's ``clock_skew_ns`` figure is recorded in its report with no
